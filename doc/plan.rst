@@ -173,7 +173,7 @@ as they stand before the sample:
 * then ``F`` = (``F`` + sign-extended ``RATE``) mod 2^64.
 
 One ``RATE`` LSB is fs^2 / 2^64 = 1.887e-4 Hz/s at fs = 59 MHz, so 100 kHz/s is
-529,930,148.5 LSB. Rounding the rate to a whole LSB leaves at most
+529,926,574.9 LSB. Rounding the rate to a whole LSB leaves at most
 0.5 LSB = 9.4e-5 Hz/s, which moves the beat by 0.025 Hz over a 260 s sweep,
 against a bin of 28.1 Hz. With the 16 fraction bits of the first plan the same
 rounding would move it by up to 57 bins.
@@ -287,7 +287,9 @@ accumulators hold two 32-bit bins of one lane per word: lane 2j + h uses
 ``u_accum<j>`` at address {h, bin[8:1]}, the even bin in bits 31:0 and the odd
 bin in bits 63:32. Each word is read, both bins are added with saturation at
 2^32 - 1, and the word is written back in the next cycle, so the single-port
-macro alternates read and write slots at one bin per cycle.
+macro alternates read and write slots at one bin per cycle. A closing pass also
+writes its sums back, so the accumulator holds the strip's final sums until the
+link's next frame.
 
 A strip is ``FRAMES_PER_STRIP`` processed frames of one link (1 to 255, reset
 16). The first frame of a strip writes its power instead of adding it, so that
@@ -302,11 +304,12 @@ and the 512 values are written to the strip history. The history holds four
 strips per link: link 2j + h uses ``u_history<j>`` at address
 {h, slot[1:0], bin[8:3]}, bin b in bits 8(b mod 8) + 7 to 8(b mod 8). Strips of a
 sweep are numbered from 0, and a frame with the ``FIRST`` flag always starts
-strip 0, discarding any strip that the link left open. The slot is the strip
-number mod 4. At the close, ``STRIP_COUNT`` of the link (the number of strips
-closed in the sweep) advances and the interrupt ``STRIP`` bit of the link is
-set. A lost frame is not counted, so such a strip spans more time than the
-others. If the sweep's last frame is lost, its open strip is never closed.
+strip 0 and sets ``STRIP_COUNT`` to 0, discarding any strip that the link left
+open. The slot is the strip number mod 4. At the close, ``STRIP_COUNT`` of the
+link (the number of strips closed in the sweep) advances and the interrupt
+``STRIP`` bit of the link is set. A lost frame is not counted, so such a strip
+spans more time than the others. If the sweep's last frame is lost, its open
+strip is never closed.
 
 Front-end changes between strips
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -325,7 +328,7 @@ Tracker
 When a strip closes, the tracker reads it back from the history and searches
 it for peaks. Bin k (1 to 510) is a peak when L[k] >= ``TRACK_THRESHOLD``,
 L[k] > L[k-1] and L[k] >= L[k+1]. At most eight peaks are taken per strip, the
-lowest bins first.
+lowest bins first, and any further peak is ignored without being counted.
 
 The track table holds eight modes per link at address {link[2:0], mode[2:0]}.
 
@@ -352,18 +355,21 @@ The track table holds eight modes per link at address {link[2:0], mode[2:0]}.
      - ``HITS``, peaks associated, saturating at 511
 
 Peaks are taken in ascending bin order. A peak joins the valid, open mode of
-lowest number whose ``DELAY`` lies within ``TRACK_GATE`` bins of it and that
-has not yet taken a peak in this strip. It then sets ``DELAY``, ``LEVEL`` and
-``LAST_STRIP``, clears ``MISSES`` and increments ``HITS``. A peak that joins no
-mode takes the lowest-numbered entry with ``VALID`` = 0, with ``FIRST_STRIP`` =
-``LAST_STRIP`` = the strip number. If no entry is free the peak is dropped and
-``DROPPED_PEAKS`` advances. Every valid, open mode that took no peak
-increments ``MISSES``, and when ``MISSES`` exceeds ``TRACK_MAX_MISS`` the mode
-closes. Its band then runs from ``FIRST_STRIP`` to ``LAST_STRIP``. ``MUF`` of
-the link is the highest ``LAST_STRIP`` of its modes, and its frequency is
-``FREQ_START`` plus the sweep rate times the time from the sweep start to the
-end of that strip. The first strip of a sweep (strip 0) clears the link's
-eight entries and its ``MUF`` before its peaks are associated.
+lowest number whose ``DELAY`` differs from it by at most ``TRACK_GATE`` and
+that has not yet taken a peak in this strip. It then sets ``DELAY``, ``LEVEL``
+and ``LAST_STRIP``, clears ``MISSES`` and increments ``HITS``. A peak that
+joins no mode takes the lowest-numbered entry with ``VALID`` = 0, with
+``FIRST_STRIP`` = ``LAST_STRIP`` = the strip number, ``MISSES`` = 0 and
+``HITS`` = 1, and the new mode counts as having taken its peak in this strip.
+If no entry is free the peak is dropped and ``DROPPED_PEAKS`` advances. Every
+valid, open mode that took no peak increments ``MISSES`` (saturating at 15),
+and when ``MISSES`` exceeds ``TRACK_MAX_MISS`` the mode closes. Its band then
+runs from ``FIRST_STRIP`` to ``LAST_STRIP``. After each strip, ``MUF`` of the
+link is the highest ``LAST_STRIP`` of its valid modes, open or closed, with
+``VALID`` set while it has one, and its frequency is ``FREQ_START`` plus the
+sweep rate times the time from the sweep start to the end of that strip. The
+first strip of a sweep (strip 0) clears the link's eight entries and its
+``MUF`` before its peaks are associated.
 
 The tracker clears the whole table in a 64-cycle pass after chip reset, after
 each datapath reset and after each BIST run. Lane enables are refused until
