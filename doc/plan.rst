@@ -316,8 +316,10 @@ Front-end changes between strips
 
 A write to ``FE_CONTROL`` is staged. While a change is pending, a link whose
 strip closes starts no new strip: its later frames are discarded and counted in
-``PAUSED_FRAMES``. When every link whose sweep runs has closed its strip (an idle
-link counts as closed), the staged value reaches ``fe_band`` and ``fe_atten``
+``PAUSED_FRAMES``. A frame with the ``FIRST`` flag that arrives then is
+discarded and counted too, but it still sets ``STRIP_COUNT`` to 0 and ends the
+strip that the link left open. When every link whose sweep runs has closed its
+strip (an idle link counts as closed), the staged value reaches ``fe_band`` and ``fe_atten``
 at the next divide-by-four enable, and the links resume with a new strip at
 their next frame. ``irq`` is also updated only at that enable, so every one of
 these outputs holds each value for at least four ``clk`` cycles.
