@@ -144,7 +144,10 @@ Time base
 ``pps`` passes a two-stage synchroniser and a rising-edge detector. The
 32-bit ``SECONDS`` counter advances by one at each detected edge, and you can
 write it to align it with GPS time. The 26-bit sample counter counts ADC samples
-since the last detected edge. The first sample after the edge has count 0.
+since the last detected edge. The first sample after the edge has count 0: it
+is the first sample that ``adc_clk`` captures at or after the first ``clk``
+edge that samples ``pps`` high, because the edge is delayed in the time base
+to match the FIFO.
 
 Dechirp lane
 ~~~~~~~~~~~~
@@ -159,8 +162,11 @@ sweep runs, the lane starts a sweep on the sample for which ``SECONDS`` equals
 ``NEXT_START`` advances by ``REPEAT_SECONDS``, and with ``REPEAT_SECONDS`` = 0
 the sweep runs once. Because every sweep is counted from its own PPS, starts
 do not drift from GPS time. A sweep lasts ``SWEEP_FRAMES`` frames of 512
-decimated samples. A start condition that meets a running sweep is ignored and
-sets ``LANE_STATUS.START_MISSED``.
+decimated samples. A sweep runs until its last decimated sample leaves the lane,
+2 ``DECIM_LOG2`` + 12 cycles after its last ADC sample. A start condition that
+meets a running sweep is ignored, leaves ``NEXT_START`` unchanged and sets
+``LANE_STATUS.START_MISSED``, so a schedule whose sweep outlasts
+``REPEAT_SECONDS`` stops after one sweep.
 
 *NCO.* The 64-bit frequency accumulator ``F`` has 32 integer and 32 fraction
 bits in units of fs/2^32 per sample, and the 32-bit phase accumulator ``P``
