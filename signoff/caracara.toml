@@ -57,7 +57,6 @@ name = "scan_*"
 modes = ["shift"]
 input_ns = [0.0, 8.0]
 output_ns = [0.0, 8.0]
-against = "pin"
 
 # Output pads drive the 10 pF board load beyond their own limit
 [[timing.macro_pin]]
