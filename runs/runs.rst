@@ -1,0 +1,37 @@
+Runs
+====
+
+One row per run that decided something. Slack figures are at the slow corner
+(1.08 V, 125 C) with 5% OCV and 0.25 ns setup uncertainty. Before the clock
+tree, clocks are ideal and parasitics are estimated from placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (mm2)
+   * - ``synth-01``
+     - 621347c
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0.800 without ABC buffers
+   * - ``place-01``
+     - c5600bc
+     - global placement
+     - -0.131
+     - -0.163
+     - -0.608
+     - 363
+     - not run
+     - 0.800 before repair

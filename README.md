@@ -9,7 +9,7 @@ propagation modes per link with their band edges and maximum usable frequency.
 Configuration and readout go over SPI. The chip is one flat level with nine
 SRAM macros and a 64-pad ring.
 
-![Placed layout](runs/figures/place.png)
+![Placed layout](runs/figures/place-01.png)
 
 The picture is the placed layout of run `place-01` (see runs/).
 
