@@ -3,12 +3,13 @@
 SIGNOFF_JOBS ?= 8
 SIGNOFF_CONFIG = signoff/caracara.toml
 
-.PHONY: all ci bench mutants early signoff lock help
+.PHONY: all ci bench mutants early signoff signoff-run views lock help
 
 all: place
 
 include model/model.mk
 include flow/flow.mk
+include scripts/checks.mk
 
 help:
 	@echo "make model        reference model self-checks and bench cases"
@@ -16,6 +17,8 @@ help:
 	@echo "make place        synthesis, floorplan, scan, grid and global placement"
 	@echo "make early        signoff --early on the placed database"
 	@echo "make ci           what continuous integration runs"
+	@echo "make signoff      every stage to GDS, signoff run and the own checks"
+	@echo "make views        hand-off views from the final database"
 
 lock:
 	signoff lock
@@ -31,3 +34,21 @@ early: $(FLOW_BUILD)/5_place.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(FLOW_BUILD)/5_place.odb --out build/signoff/early
 
 ci: bench place early check_floorplan
+
+# Whole sign-off: every stage to GDS, the sign-off command, then the own checks
+signoff: gds
+	$(MAKE) signoff-run
+	$(MAKE) checks
+
+signoff-run:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/caracara
+
+# Hand-off views, one session for each corner
+VIEWS_DIR ?= $(CARACARA_ROOT)/build/views
+views: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.gds
+	for corner in typ slow fast; do \
+	  VIEWS_DIR=$(VIEWS_DIR) VIEWS_CORNER=$$corner FINAL_ODB=$(FLOW_BUILD)/6_final.odb TYP_LIB_FILES="$(TYP_LIB_FILES)" \
+	    $(OPENROAD) $(CARACARA_ROOT)/flow/views.tcl || exit 1; \
+	done
+	cp $(FLOW_BUILD)/6_final.gds $(VIEWS_DIR)/caracara.gds
+	cp $(NETLIST) $(VIEWS_DIR)/caracara_synth.v

@@ -1,0 +1,5 @@
+// Bond pad without function
+
+module bondpad_70x70 (pad);
+    inout pad;
+endmodule
