@@ -5,8 +5,8 @@ The top-level testbench ``caracara_tb`` (``tb/caracara_tb.sv``) drives the
 chip ``caracara`` only at its pads, as a board would, and checks what it reads
 back over SPI and at the output pins. It was written from *Caracara-CSR
 specification* and *Caracara-CSR interface*, and its datapath results come
-from the reference model through the case files described in
-``tests/cases/README.rst``. It has no parameter overrides, no references into
+from the reference model through the case files described in *Verification
+cases*. It has no parameter overrides, no references into
 the design, no DPI and no file output. Each run ends with ``BENCH PASS`` or
 ``BENCH FAIL`` and the number of failed checks.
 

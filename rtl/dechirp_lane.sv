@@ -230,9 +230,11 @@ module dechirp_lane (
     // Datapath clock gate
     logic datapath_clk;
 
+    // The gate also opens during reset, so that a reset that starts at power-up
+    // without a falling edge still loads the registers behind it.
     clock_gate u_cg_datapath (
         .clk        (clk),
-        .enable     (active),
+        .enable     (active | ~dp_rst_n),
         .test_enable(scan_en),
         .gclk       (datapath_clk)
     );

@@ -229,9 +229,11 @@ module detector (
     // Gate the datapath outside a pass
     logic datapath_clk;
 
+    // The gate also opens during reset, so that a reset that starts at power-up
+    // without a falling edge still loads the registers behind it.
     clock_gate u_cg_datapath (
         .clk        (clk),
-        .enable     (state == RUN),
+        .enable     (state == RUN || !dp_rst_n),
         .test_enable(scan_en),
         .gclk       (datapath_clk)
     );

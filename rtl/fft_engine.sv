@@ -81,9 +81,11 @@ module fft_engine (
     logic [31:0] bottom_word;
 
     // Gate the datapath while idle
+    // The gate also opens during reset, so that a reset that starts at power-up
+    // without a falling edge still loads the registers behind it.
     clock_gate u_cg_datapath (
         .clk        (clk),
-        .enable     (busy),
+        .enable     (busy | ~rst_n),
         .test_enable(scan_en),
         .gclk       (gclk)
     );

@@ -153,9 +153,11 @@ module fft_loader (
     // Gate the copy datapath outside copy and drain
     assign copy_enable = (state == COPY) | (state == DRAIN);
 
+    // The gate also opens during reset, so that a reset that starts at power-up
+    // without a falling edge still loads the registers behind it.
     clock_gate u_cg_copy (
         .clk        (clk),
-        .enable     (copy_enable),
+        .enable     (copy_enable | ~rst_n),
         .test_enable(scan_en),
         .gclk       (gclk)
     );

@@ -46,9 +46,11 @@ module mbist_ctrl (
     // Gate the clock while idle
     assign clock_enable = start | busy | finished;
 
+    // The gate also opens during reset, so that a reset that starts at power-up
+    // without a falling edge still loads the registers behind it.
     clock_gate u_cg_bist (
         .clk        (clk),
-        .enable     (clock_enable),
+        .enable     (clock_enable | ~rst_n),
         .test_enable(scan_en),
         .gclk       (gclk)
     );

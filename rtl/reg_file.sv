@@ -156,9 +156,11 @@ module reg_file #(
     // Gate the request logic while no request is open
     assign host_enable = request_pending | (state != IDLE);
 
+    // The gate also opens during reset, so that a reset that starts at power-up
+    // without a falling edge still loads the registers behind it.
     clock_gate u_cg_host (
         .clk        (clk),
-        .enable     (host_enable),
+        .enable     (host_enable | ~rst_n),
         .test_enable(scan_en),
         .gclk       (gclk)
     );

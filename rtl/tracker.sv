@@ -141,9 +141,11 @@ module tracker (
     // Gate the datapath while idle or clearing
     logic datapath_clk;
 
+    // The gate also opens during reset, so that a reset that starts at power-up
+    // without a falling edge still loads the registers behind it.
     clock_gate u_cg_datapath (
         .clk        (clk),
-        .enable     ((state == LOAD) || (state == SCAN) || (state == WRITE) || (state == FINISH)),
+        .enable     ((state == LOAD) || (state == SCAN) || (state == WRITE) || (state == FINISH) || !rst_n),
         .test_enable(scan_en),
         .gclk       (datapath_clk)
     );
