@@ -33,7 +33,7 @@ mutants:
 early: $(FLOW_BUILD)/5_place.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(FLOW_BUILD)/5_place.odb --out build/signoff/early
 
-ci: bench place early check_floorplan
+ci: bench mutants place early check_floorplan
 
 # Whole sign-off: every stage to GDS, the sign-off command, then the own checks
 signoff: gds

@@ -11,20 +11,32 @@ SRAM macros and a 64-pad ring.
 
 ![Placed layout](runs/figures/place-01.png)
 
-The picture is the placed layout of run `place-01` (see runs/).
+The picture is the placed layout of run `place-01` (see runs/): macro rows in
+the bands of the plan, flush with the west and east core edges.
 
 ## Status
 
-The design is **not signed off**. It has been taken through synthesis,
-floorplan, scan replacement, power grid and global placement. Clock tree,
-routing, GDS and the full `signoff run` are open.
+The design is **not signed off**. The RTL of every unit, the self-checking
+testbench, the reference model and the flow through global placement are in
+place, and all eight bench runs pass. Clock tree, routing, GDS and the full
+`signoff run` are open. The figures below come from commit 384f58a (bench) and
+run `place-01` on commit c5600bc (layout).
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock | 118 MHz (8.474 ns) | see runs/ | `place-01` |
-| FFT, nine passes | under 2,600 cycles | see runs/ | bench `test=sweep` |
-| BIST, nine macros | under 20,000 cycles | see runs/ | bench `test=bist` |
-| Throughput | 2.0 cycles per sample, no drops | see runs/ | bench `test=workload` |
+| Core clock, slow corner, placed | 8.474 ns, WNS no worse than -0.42 ns before the tree | WNS -0.131 ns, TNS -0.163 ns (ideal clocks) | `place-01` |
+| Global-route overflow before detailed routing | 0 | 363 | `place-01` |
+| Throughput | at most 2.0 cycles per sample, no drops | 2.0, 0 dropped | bench `test=workload` |
+| FFT, nine passes | under 2,600 cycles | 2,360 | bench `test=sweep` |
+| BIST, nine macros | under 20,000 cycles | 10,248 | bench `test=bist` |
+| Cells | about 31,000 (ceiling 62,000) | 55,331 logic cells without buffers | `synth-01` |
+| Utilisation | 56% in a square core | 55.99%, core 1,862.9 x 1,863.5 um, die 2,630 um | `place-01` |
+| SRAM-path setup slack | at least 0.4 ns | 0.136 ns at `u_accum0` (placed, estimated) | `make sram_slack` on `place-01` |
+| Hold buffers | under 8% of cell area | not built yet | |
+| Static IR drop | at most 3% per rail | not run | |
+| Timing at both corners, three modes | met | not run | |
+
+Open items are listed in signoff/pending and tb/pending.
 
 ## Building and testing
 
