@@ -35,3 +35,12 @@ tree, clocks are ideal and parasitics are estimated from placement.
      - 363
      - not run
      - 0.800 before repair
+   * - ``bench-01``
+     - 384f58a
+     - RTL bench and mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
