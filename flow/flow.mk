@@ -36,7 +36,7 @@ OPENROAD = $(STAGE_ENV) openroad -no_init -threads $(NUM_CORES) -exit
 
 .DELETE_ON_ERROR:
 
-.PHONY: synth floorplan scan pdn place check_floorplan clean_flow
+.PHONY: synth floorplan scan pdn place gds check_floorplan clean_flow
 
 synth: $(NETLIST)
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
@@ -73,6 +73,11 @@ $(FLOW_BUILD)/5_place.odb: $(FLOW_BUILD)/4_pdn.odb $(CARACARA_ROOT)/flow/place.t
                            $(CARACARA_ROOT)/flow/stitch_scan.tcl $(FLOW_SDC)
 	@echo Running 5_place
 	@$(OPENROAD) -log $(FLOW_BUILD)/5_place.log $(CARACARA_ROOT)/flow/place.tcl
+
+# The stages after placement are not in the flow yet
+gds:
+	@echo "flow: no clock-tree, routing or GDS stage yet; the flow ends at placement"
+	@exit 1
 
 # Floorplan and scan targets on the placed design
 CHECK_ODB ?= $(FLOW_BUILD)/5_place.odb
