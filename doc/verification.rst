@@ -111,7 +111,9 @@ Runs
        burst writes and reads, address wrap at 0xFFFF, a write word cut short,
        frames with other commands, W1C of ``STATUS``, a datapath reset that
        keeps the configuration, ``SAMPLE_COUNT`` and ``OVERRANGE_COUNT`` after
-       a PPS edge, and ``FE_CONTROL`` applied at once with no link running
+       a PPS edge, ``FE_CONTROL`` applied at once with no link running, and a
+       write frame shifted on ``clk`` with ``test_mode`` at 1 (the test clock
+       mux), read back in normal operation
      - R2, R4
    * - ``+test=host``
      - The ``workload`` case with window reads of accumulators, strip history
@@ -144,7 +146,9 @@ Runs
        while pending, reaches the pins only after the second link closes its
        strip. ``FE_PENDING``, ``FE_APPLIED``, ``PAUSED_FRAMES`` (two frames of
        link 0) and ``STRIP_COUNT``. A change with one link idle waits for the
-       other link's last close, and one with no link running applies at once
+       other link's last close, and one with no link running applies at once.
+       A sweep of 4,097 frames is still active at frame 1 after its first
+       frame and stops when its enable is cleared
      - *Caracara-CSR specification*, section Front-end changes between strips
 
 The ``full`` case (``DECIM_LOG2`` = 12) is too long for the testbench and is

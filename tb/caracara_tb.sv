@@ -1599,6 +1599,31 @@ module caracara_tb;
         expect_global[REG_SECONDS] += 1;
         expect_global[REG_SAMPLE_COUNT] = 32'd50;
         check_register_map("after 50 samples in range");
+
+        // write a register with the SPI slave on clk
+        $display("[%0.1f ns] spi: write frame in test mode", $realtime);
+        reg_write(lane_register(3, FREQ_START), 32'h0);
+        test_mode_write(lane_register(3, FREQ_START), 32'h5A3C_96E1);
+        check_register(lane_register(3, FREQ_START), 32'h5A3C_96E1, 32'hFFFF_FFFF, "spi: FREQ_START written in test mode");
+    endtask
+
+    // The test clock mux gives the SPI slave clk, and the test reset holds
+    // its frame state, so the bits follow clk from the first rising edge in
+    // test mode. test_mode changes while clk is low to avoid an extra edge,
+    // and falls before a second data word can end.
+    task automatic test_mode_write(input logic [15:0] address, input logic [31:0] data);
+        logic [55:0] frame;
+        frame = {SPI_WRITE, address, data};
+        @(negedge clk);
+        test_mode = 1'b1;
+        for (int index = 0; index < 56; index++) begin
+            spi_mosi = frame[55 - index];
+            @(negedge clk);
+        end
+        spi_mosi = 1'b0;
+        repeat (16) @(negedge clk);
+        test_mode = 1'b0;
+        wait_cycles(8);
     endtask
 
     // Front-end changes between strips
@@ -1631,6 +1656,7 @@ module caracara_tb;
 
     task automatic test_fe();
         logic [31:0] seconds;
+        logic [31:0] lane_status;
         longint      close_cycle;
 
         power_on_reset();
@@ -1698,6 +1724,25 @@ module caracara_tb;
         check_register(REG_STRIP_COUNT, 32'd3, 32'hFFFF, "fe: STRIP_COUNT of link 0");
         check_register(REG_STRIP_COUNT + 16'd1, 32'd2, 32'hFFFF, "fe: STRIP_COUNT of link 1");
         check_register(REG_LOST_FRAMES, 32'h0, 32'hFFFF_FFFF, "fe: LOST_FRAMES");
+
+        // keep a 4097-frame sweep running past its first frame
+        $display("[%0.1f ns] fe: sweep of 4097 frames", $realtime);
+        read_seconds(seconds);
+        reg_write(REG_FRAMES_PER_STRIP, 32'd1);
+        configure_lane(0, seconds + 1, 0, 4097, 32'h0200_0000, 32'h0);
+        pps_and_samples(QUIET, 3 * FE_FRAME / 2);
+        wait_samples_done();
+        wait_cycles(6000);
+        reg_read(lane_register(0, LANE_STATUS), lane_status);
+        expect_bits("fe: LANE_STATUS.ACTIVE of the 4097-frame sweep after one frame", lane_status, 32'h1, 32'h1);
+        expect_true($sformatf("fe: frame number %0d of the 4097-frame sweep, expected 1", lane_status[31:16]),
+                    lane_status[31:16] == 16'd1);
+
+        // stop it with the lane enable
+        reg_write(lane_register(0, LANE_CONTROL), 32'h0);
+        wait_cycles(200);
+        check_register(lane_register(0, LANE_STATUS), 32'h0, 32'h1, "fe: LANE_STATUS.ACTIVE after the lane enable cleared");
+        $display("[%0.1f ns] fe: 4097-frame sweep checked", $realtime);
     endtask
 
     task automatic test_overrun();

@@ -32,6 +32,7 @@ run `place-01` on commit c5600bc (layout).
 | Cells | about 31,000 (ceiling 62,000) | 55,331 logic cells without buffers | `synth-01` |
 | Utilisation | 56% in a square core | 55.99%, core 1,862.9 x 1,863.5 um, die 2,630 um | `place-01` |
 | SRAM-path setup slack | at least 0.4 ns | 0.136 ns at `u_accum0` (placed, estimated) | `make sram_slack` on `place-01` |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | 17 of 30 (56.7%) before the last bench additions; control draw passed | `bench-01` |
 | Hold buffers | under 8% of cell area | not built yet | |
 | Static IR drop | at most 3% per rail | not run | |
 | Timing at both corners, three modes | met | not run | |
