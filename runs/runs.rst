@@ -44,3 +44,12 @@ tree, clocks are ideal and parasitics are estimated from placement.
      - n/a
      - n/a
      - n/a
+   * - ``cts-01``
+     - not landed
+     - global route
+     - -2.905
+     - -174.5
+     - -1.438
+     - 0
+     - not run
+     - 1.061 after the tree and repair
