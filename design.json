@@ -71,7 +71,8 @@
       "+test=host",
       "+test=resets",
       "+test=overrun",
-      "+test=fe"
+      "+test=fe",
+      "+test=strong"
     ]
   },
   "spec": "doc/plan.rst",

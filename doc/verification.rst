@@ -34,7 +34,7 @@ Stimulus
    * - ``rst_n``
      - low for 500 ns at the start, then as a run requires
    * - ``scan_en``, ``test_mode``, ``scan_in``
-     - 0
+     - 0, except ``test_mode`` for one write frame of the spi run
 
 Every SPI frame uses the shortest ``spi_cs_n`` timing that the interface
 allows, so back-to-back single-word writes are tested in every run. A frame
@@ -56,10 +56,12 @@ cycles of its last sample. ``STATUS.DATAPATH_BUSY`` cannot serve as the end,
 because it stays set while a lane is enabled. Runs of consecutive addresses
 are read as bursts.
 
-Reading a whole case takes longer than its input at 20 MHz, so two runs whose
-case is read in full by another run make a partial readout. It takes every
-register and track entry, every eighth accumulator and history word, and every
-history word that holds a value of 128 or more (a possible peak).
+Reading a whole case takes longer than its input at 20 MHz. The workload and
+bist runs read their cases in part because the host and sweep runs read them
+in full, and the strong run reads its case in part to stay short. A partial
+readout takes every register and track entry, every eighth accumulator and
+history word, and every history word that holds a value of 128 or more (a
+possible peak).
 
 Checks in every run
 -------------------
@@ -99,7 +101,11 @@ Runs
        a lane enable is refused. The track table reads zero afterwards, and
        the ``sweep`` case then gives the model's results (from reset) in a
        partial readout. A refused start leaves the whole register map as it
-       was. Prints
+       was. After each run the accumulator and history windows hold the
+       march's last pattern, 0x5555_5555 at even and 0xAAAA_AAAA at odd macro
+       addresses. A second run over the sweep's results, with a track read
+       timed into the clear pass that follows it, leaves a zero track table,
+       and the read gives zero or the pattern. Prints
        ``bist_cycles``, from the end of the start frame to ``bist_done``
      - requirement 3, exit criterion 2, R7
    * - ``+test=spi``
@@ -118,9 +124,11 @@ Runs
    * - ``+test=host``
      - The ``workload`` case with window reads of accumulators, strip history
        and track entries scheduled into the copy, FFT, detector and tracker
-       passes of every frame, and again between passes. The results must equal
-       the model's, reads between passes must agree, and a read during a pass
-       must give the value before or after that pass
+       passes of every frame, and again between passes. The reads move by part
+       of a slot period from frame to frame, so that the slots meet every step
+       of the passes. The results must equal the model's, reads between passes
+       must agree, and a read during a pass must give the value before or after
+       that pass
      - R3
    * - ``+test=resets``
      - From a random state (``+seed``): a 200 ns chip reset during traffic and
@@ -148,11 +156,154 @@ Runs
        link 0) and ``STRIP_COUNT``. A change with one link idle waits for the
        other link's last close, and one with no link running applies at once.
        A sweep of 4,097 frames is still active at frame 1 after its first
-       frame and stops when its enable is cleared
-     - *Caracara-CSR specification*, section Front-end changes between strips
+       frame and stops when its enable is cleared. A start condition that
+       meets a running sweep sets ``START_MISSED``, keeps ``NEXT_START`` and
+       lets the sweep end, and a W1C of ``OVERRUN`` leaves ``START_MISSED``
+       set
+     - *Caracara-CSR specification*, sections Front-end changes between
+       strips and Dechirp lane
+   * - ``+test=strong``
+     - The ``strong`` case (two tones near full scale, one frame a strip)
+       against the model, with a partial readout. Then a full-scale DC input
+       (0x1FFF with ``adc_ovr``) on lane 0 at ``DECIM_LOG2`` = 4 and
+       ``FREQ_START`` = 0 for a strip of 17 frames. The accumulator of bin 0
+       saturates at 0xFFFF_FFFF, its level is 255, and ``OVERRANGE_COUNT``
+       saturates at 0xFFFF
+     - *Caracara-CSR specification*, sections ADC capture and Detector
 
 The ``full`` case (``DECIM_LOG2`` = 12) is too long for the testbench and is
 run by its own script.
+
+Coverage
+--------
+
+The sign-off coverage check over the nine runs reaches 99.3% of the RTL's
+lines (2,015 of 2,029) and 98.0% of its branches (991 of 1,011), against 90%
+for each. The branches that no run reaches are listed below. Two of them can
+be reached, but only by runs that are far too long for the testbench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Branch
+     - Reason
+   * - ``dechirp_lane``
+     - ``default`` of the register read
+     - the register file addresses a lane only at offsets 0 to 8
+   * - ``detector``
+     - ``PAUSED_FRAMES`` at 255
+     - needs 256 paused frames, over 4 million cycles at ``DECIM_LOG2`` = 4
+   * - ``detector``
+     - ``close_ready`` low in ``WAIT_READY`` and ``CLOSE``
+     - the tracker ends a strip within about 700 cycles, while the
+       detector's next pass comes a copy and a transform (about 2,900
+       cycles) later, and BIST, whose end also clears the table, starts only
+       with the datapath idle
+   * - ``fft_butterfly``
+     - saturation
+     - the mixer bounds the magnitude of I + jQ by 16,384 and every pass
+       halves, so each halved sum fits in 16 bits
+   * - ``fft_loader``, ``reg_file``, ``twiddle_table``
+     - ``default`` items
+     - unused state codes and table indices
+   * - ``reg_file``
+     - ``IDLE`` with no request
+     - the host clock gate is closed in ``IDLE`` while no request is open,
+       outside scan shifting
+   * - ``reg_file``
+     - ``SLOT_WAIT`` with the slot gap running
+     - SPI requests for memory words come at least 32 bit times (about 190
+       cycles) apart, and the gap is 16 cycles
+   * - ``sample_writer``
+     - an abort that keeps a pending sample 511 (two branches)
+     - ``ENABLE`` would have to be cleared in the one to three cycles in
+       which sample 511 waits for the writer
+   * - ``sample_writer``
+     - an overrun that keeps pending samples of the previous frame (two
+       branches)
+     - the loader reads one address a cycle, so samples 510 and 511 of a
+       frame never wait two sample periods
+   * - ``sram_sp512x64``, ``sram_dp256x32``, ``sram_sp64x64``
+     - fail bit set
+     - a healthy macro never mismatches
+   * - ``tracker``
+     - ``HITS`` at 511
+     - needs 511 strips of one mode, over 8 million cycles
+
+Mutants
+-------
+
+The sign-off mutant check catches 21 of the 30 mutants of its general draw
+(70%, against 85%) and 15 of the 20 in control logic (75%, against 70%). The
+strong run catches the squarer mutant that the other cases never reach. Every
+remaining survivor changes nothing at the pins, shows only with a faulty
+macro or an input outside the specification, or changes a detail that the
+specification leaves open, as listed below. The general draw therefore stays
+open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Mutant
+     - Why no run catches it
+   * - general
+     - ``reg_file``, the ``SLOT`` match of the history enable stuck at 1
+     - extra history reads at address 0 around a host read, whose data
+       nothing takes
+   * - general
+     - ``caracara_core``, the port A enable of ``u_fft1`` stuck at 1
+     - extra reads of ``u_fft1``, whose data no pipeline takes, because the
+       detector takes data in flight during a host slot from its skid
+       register
+   * - general
+     - ``sram_dp256x32``, the port B range of ``u_fft1`` inverted
+     - the second background then skips ``u_fft1``, whose contents the
+       loader overwrites before any read
+   * - general
+     - ``sram_dp256x32``, the checkerboard of ``u_fft1`` forced on even words
+     - the first background is then written and expected alike, and the
+       second leaves the same contents
+   * - general
+     - ``sram_sp64x64``, the read range inverted
+     - the march then reads nothing, which only a faulty macro shows, and the
+       clear pass overwrites the table
+   * - general
+     - ``sram_sp512x64``, the compare stage of ``u_history1`` stuck at 0
+     - only a faulty macro sets a fail bit
+   * - general
+     - ``adc_capture``, ``word_valid`` stuck at 1
+     - one more sample is written at the first ``adc_clk`` edge after the
+       ADC reset is released, and the specification does not fix which
+       sample is the first after a reset
+   * - general
+     - ``sync_2ff``, the first stage of a write pointer synchroniser without
+       reset
+     - ``clk`` runs through every reset, so the stage takes the cleared
+       pointer long before the second stage leaves reset
+   * - general
+     - ``dechirp_lane`` of lane 2, bit 9 of ``in_data_q`` inverted
+     - equivalent, because the register feeds the inverted bit back while it
+       holds and the mixer takes it exactly one hold later, so the two
+       inversions cancel
+   * - control
+     - ``adc_fifo``, a write into a full FIFO not blocked
+     - the FIFO fills only if ``adc_clk`` runs faster than half of ``clk``
+   * - control
+     - ``fft_loader``, ``load_addr`` without reset
+     - the writer uses it only during a copy, which loads it first
+   * - control
+     - ``adc_capture``, ``word_valid`` without reset
+     - as for ``word_valid`` stuck at 1
+   * - control
+     - ``sample_writer``, the tail of a pending queue never loaded
+     - the tail holds a sample only while a lane waits between one and two
+       sample periods for its buffer, and the service time of a frame moves
+       that window by more than its width
+   * - control
+     - ``tracker``, ``clear_request`` left out of ``close_ready``
+     - the request comes only at the end of BIST, while the detector is idle
 
 Running
 -------

@@ -133,7 +133,21 @@ def full_case():
                 12, 1, track_config(96, 4, 0), lanes, modes, [0])
 
 
-CASES = {"sweep": sweep_case, "workload": workload_case, "overrun": overrun_case, "full": full_case}
+def strong_case():
+    # Tones a fraction of a bin apart give the real parts of the bins many
+    # values in the squarer's upper bits.
+    step = bin_step(5)
+    hundredths = [0, 842, 12400, 32826]
+    lanes = [LaneSetting(n, 4096 * n, START_FREQUENCY + hundredths[n] * step // 100, SWEEP_RATE, 4)
+             for n in range(4)]
+    modes = [stimulus.Mode(0, 1560, 4160, 0, 3),
+             stimulus.Mode(1, 1720, 3830, 0, 3)]
+    return Case("strong", "two near-full-scale transmitters seen by four links, one frame a strip",
+                5, 1, track_config(164, 4, 2), lanes, modes, [0, 1])
+
+
+CASES = {"sweep": sweep_case, "workload": workload_case, "overrun": overrun_case, "full": full_case,
+         "strong": strong_case}
 
 
 def run_case(case, timing=None):

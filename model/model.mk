@@ -11,7 +11,7 @@ model: model-check
 
 model-cases:
 	mkdir -p $(MODEL_BUILD) $(MODEL_CASES)
-	$(MODEL_RUN) model/cases.py --output $(MODEL_CASES) sweep workload overrun full
+	$(MODEL_RUN) model/cases.py --output $(MODEL_CASES) sweep workload overrun full strong
 
 model-check: model-cases
 	$(MODEL_RUN) model/selfcheck.py $(MODEL_CASES)

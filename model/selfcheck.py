@@ -254,7 +254,7 @@ def overrun_control():
 
 
 def file_checks(directory):
-    for name in ("sweep", "workload", "overrun", "full"):
+    for name in ("sweep", "workload", "overrun", "full", "strong"):
         case = cases.CASES[name]()
         with open(f"{directory}/{name}.cfg.hex") as handle:
             words = [int(line, 16) for line in handle]
@@ -277,7 +277,7 @@ def main():
     cic_checks()
     tone_checks()
     drift_checks()
-    for name in ("sweep", "workload", "overrun", "full"):
+    for name in ("sweep", "workload", "overrun", "full", "strong"):
         case_checks(name)
     overrun_control()
     file_checks(directory)

@@ -1087,6 +1087,7 @@ module caracara_tb;
         logic [15:0] history_word;
         logic [15:0] track_word;
         logic [31:0] value;
+        longint      shift;
 
         while (stimulus_captured == 0) begin
             #(10.0);
@@ -1114,9 +1115,12 @@ module caracara_tb;
                 history_word = busiest_word(HISTORY_BASE + 16'(512 * lane + 128 * (strip % 4)), 128, 2);
 
                 // read during the passes and after them
-                add_job(frame_end + 2600, accum_word, 4);
-                add_job(frame_end + 3400, history_word, 2);
-                add_job(frame_end + 4000, track_word, 4);
+                // Shift the reads by part of a slot period from frame to
+                // frame, so that the slots meet every step of the passes.
+                shift = (37 * (4 * frame + lane)) % 189;
+                add_job(frame_end + 2000 + shift, accum_word, 4);
+                add_job(frame_end + 3150 + shift, history_word, 2);
+                add_job(frame_end + 3750 + shift, track_word, 4);
                 add_job(frame_end + PASS_WINDOW + 3000, accum_word, 4);
                 add_job(frame_end + PASS_WINDOW + 3000, history_word, 2);
                 add_job(frame_end + PASS_WINDOW + 3000, track_word, 4);
@@ -1332,10 +1336,41 @@ module caracara_tb;
         check_case_flags("sweep", 1'b0);
     endtask
 
+    // The march ends on the zero pattern of the checkerboard, 0x5555... at
+    // even macro addresses and 0xAAAA... at odd ones. Bit 1 of an accumulator,
+    // history or track window address is the parity of its macro address.
+    function automatic logic [31:0] march_pattern(input logic [15:0] address);
+        return address[1] ? 32'hAAAA_AAAA : 32'h5555_5555;
+    endfunction
+
+    // A read frame completes its address 139 cycles after chip select falls,
+    // and the request reaches the register file a few cycles later. Starting
+    // 135 cycles before bist_done puts the slot early in the 64-cycle clear.
+    localparam longint CLEAR_READ_LEAD = 135;
+
+    task automatic check_march_contents(input string what);
+        logic [15:0] address;
+        for (int lane = 0; lane < 4; lane++) begin
+            address = ACCUM_BASE + 16'(512 * lane + 72 * lane);
+            spi_frame(SPI_READ, address, 8);
+            for (int word = 0; word < 8; word++) begin
+                expect_bits($sformatf("%s: accumulator lane %0d bin %0d", what, lane, 72 * lane + word),
+                            spi_words[word], march_pattern(address + 16'(word)), 32'hFFFF_FFFF);
+            end
+            address = HISTORY_BASE + 16'(512 * lane + 128 * lane + 20 * lane);
+            spi_frame(SPI_READ, address, 8);
+            for (int word = 0; word < 8; word++) begin
+                expect_bits($sformatf("%s: history link %0d slot %0d word %0d", what, lane, lane, 20 * lane + word),
+                            spi_words[word], march_pattern(address + 16'(word)), 32'hFFFF_FFFF);
+            end
+        end
+    endtask
+
     task automatic test_bist();
         logic [31:0] value;
         longint      start_cycle;
         longint      done_cycle;
+        longint      run_cycles;
 
         power_on_reset();
         shadow_reset();
@@ -1404,6 +1439,7 @@ module caracara_tb;
         for (int word = 0; word < 64; word++) begin
             expect_bits($sformatf("bist: track word %0d after the run", word), spi_words[word], 32'h0, 32'hFFFF_FFFF);
         end
+        check_march_contents("bist: after the run");
 
         // repeat the sweep, which must match a run from reset
         run_case("sweep", 1'b0, 1'b1);
@@ -1416,6 +1452,35 @@ module caracara_tb;
         check_status_bit(BIST_REFUSED, 1'b1, "bist: STATUS.BIST_REFUSED with lanes enabled");
         check_register(REG_BIST_STATUS, 32'h1, 32'h7FF, "bist: BIST_STATUS after a refused start");
         expect_true("bist: bist_done fell on a refused start", bist_done === 1'b1);
+
+        // run again with a track read in the clear pass
+        $display("[%0.1f ns] bist: second run", $realtime);
+        run_cycles = done_cycle - start_cycle;
+        for (int lane = 0; lane < 4; lane++) begin
+            reg_write(lane_register(lane, LANE_CONTROL), 32'h0);
+        end
+        reg_write(REG_STATUS, 32'h1 << BIST_REFUSED);
+        reg_write(REG_BIST_CONTROL, 32'h1);
+        start_cycle = spi_end_cycle;
+        expect_true("bist: bist_done still high after the second start", bist_done === 1'b0);
+        wait_cycles(start_cycle + run_cycles - CLEAR_READ_LEAD - cycle());
+        reg_read(TRACK_BASE + 16'h0011, value);
+        expect_true($sformatf("bist: track read in the clear pass gave 0x%08h, neither the march pattern nor zero", value),
+                    value === 32'h0 || value === march_pattern(TRACK_BASE + 16'h0011));
+        for (int count = 0; count < 300 && bist_done !== 1'b1; count++) begin
+            wait_cycles(100);
+        end
+        expect_true("bist: bist_done did not rise after the second start", bist_done === 1'b1);
+        wait_cycles(8);
+        expect_true("bist: bist_fail is set after the second run", bist_fail === 1'b0);
+        check_register(REG_BIST_STATUS, 32'h1, 32'h7FF, "bist: BIST_STATUS after the second run");
+        check_register(REG_STATUS, 32'h0, 32'h3F, "bist: STATUS after the second run");
+        spi_frame(SPI_READ, TRACK_BASE, 64);
+        for (int word = 0; word < 64; word++) begin
+            expect_bits($sformatf("bist: track word %0d after the second run", word), spi_words[word], 32'h0,
+                        32'hFFFF_FFFF);
+        end
+        check_march_contents("bist: after the second run");
     endtask
 
     // Register access over SPI, with no ADC samples flowing
@@ -1743,6 +1808,32 @@ module caracara_tb;
         wait_cycles(200);
         check_register(lane_register(0, LANE_STATUS), 32'h0, 32'h1, "fe: LANE_STATUS.ACTIVE after the lane enable cleared");
         $display("[%0.1f ns] fe: 4097-frame sweep checked", $realtime);
+
+        // start a one-frame sweep on lane 2
+        $display("[%0.1f ns] fe: start condition during a sweep", $realtime);
+        read_seconds(seconds);
+        configure_lane(2, seconds + 1, 0, 1, 32'h0300_0000, 32'h0);
+        reg_write(lane_register(2, REPEAT_SECONDS), 32'd3);
+        pps_and_samples(QUIET, FE_FRAME / 2);
+        wait_samples_done();
+        check_register(lane_register(2, NEXT_START), seconds + 4, 32'hFFFF_FFFF, "fe: NEXT_START after the sweep start");
+        check_register(lane_register(2, LANE_STATUS), 32'h1, 32'h7, "fe: LANE_STATUS of lane 2 half way through its sweep");
+
+        // meet it with the next start
+        reg_write(REG_SECONDS, seconds + 3);
+        pps_and_samples(QUIET, FE_FRAME / 2 + 64);
+        wait_samples_done();
+        wait_cycles(15000);
+        check_register(lane_register(2, LANE_STATUS), 32'h2, 32'h7, "fe: LANE_STATUS.START_MISSED after a start during the sweep");
+        check_register(lane_register(2, NEXT_START), seconds + 4, 32'hFFFF_FFFF, "fe: NEXT_START kept by a missed start");
+        check_register(REG_STRIP_COUNT + 16'd2, 32'd1, 32'hFFFF, "fe: STRIP_COUNT of link 2 after a missed start");
+
+        // clear START_MISSED after OVERRUN
+        reg_write(lane_register(2, LANE_STATUS), 32'h4);
+        check_register(lane_register(2, LANE_STATUS), 32'h2, 32'h7, "fe: LANE_STATUS after an OVERRUN clear");
+        reg_write(lane_register(2, LANE_STATUS), 32'h2);
+        check_register(lane_register(2, LANE_STATUS), 32'h0, 32'h7, "fe: LANE_STATUS after a START_MISSED clear");
+        reg_write(lane_register(2, LANE_CONTROL), 32'h0);
     endtask
 
     task automatic test_overrun();
@@ -1770,6 +1861,40 @@ module caracara_tb;
         expect_true("overrun: irq after the clear", irq === 1'b0);
         check_register(REG_LOST_FRAMES, lost, 32'hFFFF_FFFF, "overrun: LOST_FRAMES kept after the clear");
         reg_write(REG_IRQ_ENABLE, 32'h0);
+    endtask
+
+    // A constant full-scale input gives bin 0 a power of about 2^28 in every
+    // frame after the first, so a strip of 17 frames passes 2^32.
+    task automatic full_scale_strip();
+        logic [31:0] seconds;
+        int          samples;
+        $display("[%0.1f ns] strong: full-scale DC strip", $realtime);
+        for (int lane = 0; lane < 4; lane++) begin
+            reg_write(lane_register(lane, LANE_CONTROL), 32'h0);
+        end
+        reg_write(REG_OVERRANGE_COUNT, 32'h0);
+        read_seconds(seconds);
+        reg_write(REG_DECIM_LOG2, 32'd4);
+        reg_write(REG_FRAMES_PER_STRIP, 32'd17);
+        configure_lane(0, seconds + 1, 0, 17, 32'h0, 32'h0);
+        samples = 17 * 8192 + 64;
+        extend_watchdog(2.0 * real'(samples) + 1.0e5);
+        pps_and_samples(OVERRANGE, samples);
+        wait_samples_done();
+        wait_cycles(15000);
+        check_register(REG_STRIP_COUNT, 32'h1, 32'hFFFF, "strong: STRIP_COUNT of link 0 after the DC strip");
+        check_register(ACCUM_BASE, 32'hFFFF_FFFF, 32'hFFFF_FFFF, "strong: accumulator of bin 0 saturated");
+        check_register(HISTORY_BASE, 32'h0000_00FF, 32'h0000_00FF, "strong: level of bin 0 at 2^32 - 1");
+        check_register(REG_OVERRANGE_COUNT, 32'h0000_FFFF, 32'hFFFF_FFFF, "strong: OVERRANGE_COUNT saturated");
+        check_register(REG_SAMPLE_COUNT, 32'(samples), 32'h03FF_FFFF, "strong: SAMPLE_COUNT after the DC strip");
+        check_register(lane_register(0, LANE_STATUS), 32'h0, 32'h7, "strong: LANE_STATUS of lane 0 after the DC strip");
+    endtask
+
+    task automatic test_strong();
+        power_on_reset();
+        run_case("strong", 1'b0, 1'b1);
+        check_case_flags("strong", 1'b0);
+        full_scale_strip();
     endtask
 
     task automatic test_host();
@@ -2021,6 +2146,7 @@ module caracara_tb;
             "resets": test_resets();
             "overrun": test_overrun();
             "fe": test_fe();
+            "strong": test_strong();
             default: report_error($sformatf("unknown test '%s'", test_name));
         endcase
         finish_run();
