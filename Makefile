@@ -36,9 +36,12 @@ early: $(FLOW_BUILD)/5_place.odb
 ci: bench mutants place early check_floorplan
 
 # Whole sign-off: every stage to GDS, the sign-off command, then the own checks
+# Both parts always run, and the target fails if either fails
 signoff: gds
-	$(MAKE) signoff-run
-	$(MAKE) checks
+	@status=0; \
+	$(MAKE) signoff-run || status=1; \
+	$(MAKE) checks || status=1; \
+	exit $$status
 
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/caracara

@@ -43,6 +43,50 @@ proc plain_name { inst } {
   return [string map {\\/ /} [$inst getName]]
 }
 
+# Give a clock pin's rising arrival at each corner, midway between early and late
+proc rise_arrivals { pin } {
+  sta::worst_slack_cmd max
+  set vertex [lindex [$pin vertices] 0]
+  set found [dict create]
+  foreach side {min max} {
+    set paths [$vertex path_iterator rise $side]
+    while { [$paths has_next] } {
+      set path [$paths next]
+      if { [regexp {^\S+ (\S+) \S+ \S+ \^ \(clock (?:prop|ideal)\)} [$path tag] -> corner] } {
+        dict lappend found $corner [$path arrival]
+      }
+    }
+    $paths finish
+  }
+  set arrivals [dict create]
+  dict for {corner values} $found {
+    dict set arrivals $corner [expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2.0}]
+  }
+  return $arrivals
+}
+
+# Give the timing pin of a database pin
+proc sta_pin { iterm } {
+  return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+# Report the share of the cell area taken by hold buffers
+proc report_hold_area { } {
+  set dbu [[ord::get_db_block] getDefUnits]
+  set hold 0.0
+  set total 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if { ![$master isCore] || [string match sg13g2_fill* [$master getName]] } continue
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    set total [expr {$total + $area}]
+    if { [string match hold* [$inst getName]] } {
+      set hold [expr {$hold + $area}]
+    }
+  }
+  puts [format "Hold buffers %.0f um2 of %.0f um2 cell area (%.2f%%)" $hold $total [expr {100.0 * $hold / $total}]]
+}
+
 # Write a stage's database
 proc write_stage { odb } {
   write_db $::env(FLOW_BUILD)/$odb

@@ -87,6 +87,8 @@ make_io_sites -horizontal_site IOLibSite -vertical_site IOLibSite -corner_site I
   -offset [expr {$::env(IO_BONDPAD_SIZE) + $::env(IO_SEALRING_OFFSET)}]
 
 # Pad order, west and east from south to north, north and south from west to east
+# u_tracks covers the first seven south slots, so the supply pads and the
+# asynchronous inputs sit there and the timed outputs stay clear of it.
 set pads(IO_WEST) {
   u_pad_vdd_w0
   u_pad_vss_w0
@@ -125,19 +127,19 @@ set pads(IO_NORTH) {
 }
 set pads(IO_SOUTH) {
   u_pad_vdd_s0
-  u_pad_fe_atten1
-  u_pad_fe_atten0
-  u_pad_iovss_s0
-  u_pad_fe_band1
-  u_pad_fe_band0
-  u_pad_iovdd_s0
-  u_pad_irq
-  u_pad_clk
   u_pad_vss_s0
+  u_pad_iovdd_s0
+  u_pad_iovss_s0
   u_pad_rst_n
   u_pad_pps
-  u_pad_spi_sck
   u_pad_spi_cs_n
+  u_pad_irq
+  u_pad_clk
+  u_pad_fe_band1
+  u_pad_fe_band0
+  u_pad_fe_atten1
+  u_pad_fe_atten0
+  u_pad_spi_sck
   u_pad_spi_mosi
   u_pad_spi_miso
 }
@@ -223,12 +225,13 @@ proc unit_band { unit } {
 
 # Give every cell a band
 # Registers keep their unit's name through synthesis and logic cells do not,
-# so each logic cell joins the band of the nearest register that it feeds.
+# so each logic cell joins the band of the nearest register or macro that it
+# feeds. The macros only seed the search and stay out of the bands.
 set cell_band [dict create]
 set queue {}
 foreach inst [$block getInsts] {
   set parts [split [plain_name $inst] /]
-  if { [[$inst getMaster] isCore] && [llength $parts] > 2 } {
+  if { ([[$inst getMaster] isCore] || [[$inst getMaster] isBlock]) && [llength $parts] > 2 } {
     dict set cell_band $inst [unit_band [lindex $parts 1]]
     lappend queue $inst
   }
@@ -247,15 +250,31 @@ for {set next 0} {$next < [llength $queue]} {incr next} {
     }
   }
 }
+
+# Sum each band's area with every flop at its scan twin's size
+# Scan replacement follows and adds about 15 um2 to each flop, so the bands
+# are sized for the cells that they will hold.
 foreach band {L1 L2 L3} {
   set band_area($band) 0.0
 }
+set unbanded 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if { ![$master isCore] } continue
-  set band [expr {[dict exists $cell_band $inst] ? [dict get $cell_band $inst] : "L3"}]
+  if { ![dict exists $cell_band $inst] } {
+    dict set cell_band $inst L3
+    incr unbanded
+  }
+  if { [string match sg13g2_df* [$master getName]] } {
+    set twin [[ord::get_db] findMaster [string map {sg13g2_ sg13g2_s} [$master getName]]]
+    if { $twin ne "NULL" } {
+      set master $twin
+    }
+  }
+  set band [dict get $cell_band $inst]
   set band_area($band) [expr {$band_area($band) + double([$master getWidth]) * [$master getHeight]}]
 }
+puts "Cells that feed no register or macro, given to L3: $unbanded"
 
 # Size the bands
 # The core height left after the macro rows, their halos and the gaps between

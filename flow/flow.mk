@@ -36,13 +36,20 @@ OPENROAD = $(STAGE_ENV) openroad -no_init -threads $(NUM_CORES) -exit
 
 .DELETE_ON_ERROR:
 
-.PHONY: synth floorplan scan pdn place gds check_floorplan clean_flow
+.PHONY: synth floorplan scan pdn place cts shift route eco final report gds picture check_floorplan clean_flow
 
 synth: $(NETLIST)
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
 scan: $(FLOW_BUILD)/3_scan.odb
 pdn: $(FLOW_BUILD)/4_pdn.odb
 place: $(FLOW_BUILD)/5_place.odb
+cts: $(FLOW_BUILD)/6_2_cts.odb
+shift: $(FLOW_BUILD)/6_3_shift.odb
+route: $(FLOW_BUILD)/6_5_route.odb
+eco: $(FLOW_BUILD)/6_6_eco.odb
+final: $(FLOW_BUILD)/6_final.odb
+report: $(FLOW_BUILD)/6_final_timing.rpt
+gds: $(FLOW_BUILD)/6_final.gds
 
 # Synthesis through OpenROAD-flow-scripts
 ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CARACARA_ROOT)/flow/config.mk \
@@ -74,10 +81,83 @@ $(FLOW_BUILD)/5_place.odb: $(FLOW_BUILD)/4_pdn.odb $(CARACARA_ROOT)/flow/place.t
 	@echo Running 5_place
 	@$(OPENROAD) -log $(FLOW_BUILD)/5_place.log $(CARACARA_ROOT)/flow/place.tcl
 
-# The stages after placement are not in the flow yet
-gds:
-	@echo "flow: no clock-tree, routing or GDS stage yet; the flow ends at placement"
-	@exit 1
+$(FLOW_BUILD)/6_2_cts.odb: $(FLOW_BUILD)/5_place.odb $(CARACARA_ROOT)/flow/cts.tcl \
+                           $(CARACARA_ROOT)/flow/clock_balance.tcl $(CARACARA_ROOT)/scripts/clock_report.tcl
+	@echo Running 6_cts
+	@$(OPENROAD) -log $(FLOW_BUILD)/6_2_cts.log $(CARACARA_ROOT)/flow/cts.tcl
+
+$(FLOW_BUILD)/6_3_shift.odb: $(FLOW_BUILD)/6_2_cts.odb $(CARACARA_ROOT)/flow/shift_hold.tcl \
+                             $(CARACARA_ROOT)/constraints/shift.sdc
+	@echo Running 6_shift
+	@$(OPENROAD) -log $(FLOW_BUILD)/6_3_shift.log $(CARACARA_ROOT)/flow/shift_hold.tcl
+
+$(FLOW_BUILD)/6_4_grt.odb: $(FLOW_BUILD)/6_3_shift.odb $(CARACARA_ROOT)/flow/route.tcl
+	@echo Running 6_grt
+	@$(OPENROAD) -log $(FLOW_BUILD)/6_4_grt.log $(CARACARA_ROOT)/flow/route.tcl
+
+$(FLOW_BUILD)/6_5_route.odb: $(FLOW_BUILD)/6_4_grt.odb $(CARACARA_ROOT)/flow/droute.tcl
+	@echo Running 6_route
+	@$(OPENROAD) -log $(FLOW_BUILD)/6_5_route.log $(CARACARA_ROOT)/flow/droute.tcl
+
+# Extraction, with the capacitance of each corner scaled
+# The kit's rules are nominal. The slow corner takes 1.12 and the fast
+# corner 0.88 of their capacitance, the spread of the kit's other rules.
+define extract_corners
+	@EXTRACT_STAGE=$(1) $(OPENROAD) -log $(FLOW_BUILD)/$(1)_extract.log $(CARACARA_ROOT)/flow/extract.tcl
+	sed '1,/^\*D_NET/ s/^\*C_UNIT 1 PF/*C_UNIT 1.12 PF/' $(FLOW_BUILD)/$(1).spef > $(FLOW_BUILD)/$(1)_slow.spef
+	sed '1,/^\*D_NET/ s/^\*C_UNIT 1 PF/*C_UNIT 0.88 PF/' $(FLOW_BUILD)/$(1).spef > $(FLOW_BUILD)/$(1)_fast.spef
+	grep -q '^\*C_UNIT 1.12 PF' $(FLOW_BUILD)/$(1)_slow.spef
+	grep -q '^\*C_UNIT 0.88 PF' $(FLOW_BUILD)/$(1)_fast.spef
+endef
+
+$(FLOW_BUILD)/6_5_route_slow.spef: $(FLOW_BUILD)/6_5_route.odb $(CARACARA_ROOT)/flow/extract.tcl
+	@echo Running 6_extract
+	$(call extract_corners,6_5_route)
+
+$(FLOW_BUILD)/6_6_eco.odb: $(FLOW_BUILD)/6_5_route.odb $(FLOW_BUILD)/6_5_route_slow.spef \
+                           $(CARACARA_ROOT)/flow/eco.tcl
+	@echo Running 6_eco
+	@$(OPENROAD) -log $(FLOW_BUILD)/6_6_eco.log $(CARACARA_ROOT)/flow/eco.tcl
+
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/6_6_eco.odb $(CARACARA_ROOT)/flow/final.tcl
+	@echo Running 6_final
+	@$(OPENROAD) -log $(FLOW_BUILD)/6_final.log $(CARACARA_ROOT)/flow/final.tcl
+
+$(FLOW_BUILD)/6_final_slow.spef: $(FLOW_BUILD)/6_final.odb $(CARACARA_ROOT)/flow/extract.tcl
+	@echo Running 6_final_extract
+	$(call extract_corners,6_final)
+
+$(FLOW_BUILD)/6_final_timing.rpt: $(FLOW_BUILD)/6_final_slow.spef $(CARACARA_ROOT)/flow/report.tcl
+	@echo Running 6_report
+	@$(OPENROAD) -log $(FLOW_BUILD)/6_report.log $(CARACARA_ROOT)/flow/report.tcl
+
+# Layout stream, seal ring and fill
+# The technology file finds its LEFs relative to the DEF's folder.
+KLAYOUT_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+KLAYOUT_KIT_ENV = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_KIT)
+
+$(FLOW_BUILD)/klayout.lyt: $(PLATFORM_DIR)/sg13g2.lyt
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --reference-dir $(FLOW_BUILD) \
+	  --map-files $(PLATFORM_DIR)/sg13g2.map
+
+$(FLOW_BUILD)/6_seal.gds: $(FLOW_BUILD)/6_final.odb
+	die=$$(awk '/^DIEAREA/ { print $$7 / 1000; exit }' $(FLOW_BUILD)/6_final.def); \
+	$(KLAYOUT_KIT_ENV) klayout -n sg13g2 -zz -r $(KLAYOUT_KIT)/tech/scripts/sealring.py \
+	  -rd width=$$die -rd height=$$die -rd output=$@
+
+$(FLOW_BUILD)/6_1_merged.gds: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/klayout.lyt $(FLOW_BUILD)/6_seal.gds
+	klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(FLOW_BUILD)/6_final.def \
+	  -rd in_files="$(GDS_FILES)" -rd seal_file=$(FLOW_BUILD)/6_seal.gds -rd out_file=$@ \
+	  -rd tech_file=$(FLOW_BUILD)/klayout.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
+	  -r $(FLOW_HOME)/util/def2stream.py
+
+$(FLOW_BUILD)/6_2_front_fill.gds: $(FLOW_BUILD)/6_1_merged.gds $(CARACARA_ROOT)/flow/fill.py
+	klayout -zz -rd input=$< -rd output=$@ -r $(CARACARA_ROOT)/flow/fill.py
+
+$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_2_front_fill.gds
+	$(KLAYOUT_KIT_ENV) klayout -n sg13g2 -zz -r $(KLAYOUT_KIT)/tech/scripts/filler.py \
+	  -rd output_file=$@ -rd no_activ $<
 
 # Floorplan and scan targets on the placed design
 CHECK_ODB ?= $(FLOW_BUILD)/5_place.odb
@@ -86,3 +166,10 @@ check_floorplan: $(CHECK_ODB)
 
 clean_flow:
 	rm -rf $(FLOW_BUILD)
+
+# Layout picture for the run records
+# The TopMetal straps are hidden, because they cover the cells.
+picture: $(FLOW_BUILD)/6_final.png
+$(FLOW_BUILD)/6_final.png: $(FLOW_BUILD)/6_final.gds $(CARACARA_ROOT)/flow/layout_image.py
+	klayout -zz -rd input=$< -rd output=$@ -rd layers=$(PLATFORM_DIR)/sg13g2.lyp -rd width=1200 \
+	  -rd hide=126/0,134/0 -r $(CARACARA_ROOT)/flow/layout_image.py

@@ -129,8 +129,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     if { $previous_branch ne "" && $branch ne $previous_branch } {
       set latch [odb::dbInst_create $block $latch_master scan_lockup_${chain}_$latches]
       set tie [odb::dbInst_create $block $tie_master scan_lockup_tie_${chain}_$latches]
-      set tie_net [odb::dbNet_create $block scan_lockup_tie_${chain}_$latches]
-      set latch_net [odb::dbNet_create $block scan_lockup_${chain}_$latches]
+      set tie_net [odb::dbNet_create $block scan_lockup_tie_${chain}_${latches}_net]
+      set latch_net [odb::dbNet_create $block scan_lockup_${chain}_${latches}_q]
       [$tie findITerm L_HI] connect $tie_net
       [$latch findITerm RESET_B] connect $tie_net
       [$latch findITerm D] connect $previous
