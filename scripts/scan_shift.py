@@ -44,7 +44,8 @@ def read_netlist(path):
 
 
 def is_buffer(master):
-    return master.startswith("sg13g2_buf_")
+    # Hold repair puts delay cells on the chains too
+    return master.startswith(("sg13g2_buf_", "sg13g2_dlygate"))
 
 
 def is_inverter(master):

@@ -51,6 +51,73 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped before the grid and chains are stitched by placement; scan_out is tied low in the RTL"
 
+# Clock-domain crossings in the functional modes
+[[crossing]]
+scheme = "synchroniser"
+from = ["pps"]
+to = ["u_core.u_pps_sync.u_sync_pps.stage1_q"]
+modes = ["func", "bist"]
+reason = "GPS 1 PPS arrives with no relation to clk and is taken by a two-stage synchroniser"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_adc_fifo.write_gray", "u_core.u_adc_fifo.write_binary[3]", "u_core.u_adc_fifo.read_gray", "u_core.u_adc_fifo.overflow_toggle", "u_core.u_spi_slave.req_toggle"]
+modes = ["func", "bist"]
+reason = "Gray-coded FIFO pointers, the FIFO overflow toggle and the SPI request toggle; the top bit of the Gray write pointer equals that of the binary count, so synthesis keeps the binary register for both"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core.u_rst_sync.stage1_q", "u_core.u_rst_sync.stage2_q"]
+modes = ["func", "bist"]
+reason = "the chip reset is asserted asynchronously and released through a two-stage synchroniser"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_rst_sync.stage2_q"]
+to = ["u_core.u_spi_slave.*"]
+modes = ["func", "bist"]
+reason = "the synchronised chip reset clears the SPI frame registers directly, because spi_sck runs only inside a frame and the host starts no frame until the reset has been released"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core.u_dp_rst_sync.stage2_q"]
+modes = ["func", "bist"]
+reason = "the synchronised datapath reset is released again through the ADC domain's own synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi_slave.req_addr", "u_core.u_spi_slave.req_write", "u_core.u_spi_slave.req_wdata"]
+modes = ["func", "bist"]
+reason = "held SPI command words, taken by the register file only once the synchronised request toggle has changed"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_adc_fifo.storage"]
+modes = ["func", "bist"]
+reason = "ADC FIFO words, read only behind the synchronised Gray write pointer"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_reg_file.rdata", "u_core.u_reg_file.ack_toggle"]
+modes = ["func", "bist"]
+reason = "the read word and its answer toggle are sampled on the spi_sck edge after the dummy byte; the register file sets the word a cycle before it toggles the answer, and an unanswered word goes out as zeros"
+
+# Crossings in scan shift
+# In shift every register runs on clk, and the functional inputs are held
+# by the tester, so only the chains move data.
+[[crossing]]
+scheme = "other"
+from = ["adc_data", "adc_ovr", "spi_mosi", "spi_cs_n", "rst_n", "pps"]
+modes = ["shift"]
+reason = "the tester holds the functional inputs steady during shift, and the resets are bypassed to rst_n in test mode"
+
+# Lockup latches of the scan chains
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a lockup latch joins each pair of chain segments on different clock branches, so shift holds across the branch skew"
+
 # Scan ports in shift, timed against the tester's 40 ns clock at the pads
 [[timing.port]]
 name = "scan_*"
