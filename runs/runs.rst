@@ -53,3 +53,21 @@ tree, clocks are ideal and parasitics are estimated from placement.
      - 0
      - not run
      - 1.061 after the tree and repair
+   * - ``fp-01``
+     - c0e4810
+     - global route (band fences, five variants)
+     - -2.279 best
+     - -113.8
+     - -0.532
+     - 0
+     - not run
+     - n/a
+   * - ``route-01``
+     - c0e4810
+     - GDS, whole sign-off run
+     - -2.651
+     - -35.1
+     - -0.062
+     - 0
+     - 0 router, 19 density
+     - 1.083 with fill excluded

@@ -9,35 +9,53 @@ propagation modes per link with their band edges and maximum usable frequency.
 Configuration and readout go over SPI. The chip is one flat level with nine
 SRAM macros and a 64-pad ring.
 
-![Placed layout](runs/figures/place-01.png)
+![Routed layout](runs/figures/route-01.png)
 
-The picture is the placed layout of run `place-01` (see runs/): macro rows in
-the bands of the plan, flush with the west and east core edges.
+The picture is the final layout of run `route-01` (see runs/), with the
+TopMetal straps hidden: macro rows in the bands of the plan, flush with the
+west and east core edges, seal ring and fill.
 
 ## Status
 
-The design is **not signed off**. The RTL of every unit, the self-checking
-testbench, the reference model and the flow through global placement are in
-place, and all eight bench runs pass. Clock tree, routing, GDS and the full
-`signoff run` are open. The figures below come from commit 384f58a (bench) and
-run `place-01` on commit c5600bc (layout).
+The design is **not signed off**. The flow runs from RTL to a sealed and
+filled GDS, and a whole `signoff run` has been made on it (run `route-01`,
+flow of commit c0e4810). It ends SIGNOFF FAIL with 20 checks passed: setup misses
+by 2.65 ns on long nets between the logic bands, and the slew, clock, density
+and RTL-match checks fail.
+Commit 8056cd0 lists the crossings and lockup latches that the run found
+unlisted. The RTL is not frozen. Bench figures come from commit eff30e8.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner, placed | 8.474 ns, WNS no worse than -0.42 ns before the tree | WNS -0.131 ns, TNS -0.163 ns (ideal clocks) | `place-01` |
-| Global-route overflow before detailed routing | 0 | 363 | `place-01` |
+| Setup, slow corner, func | no negative slack | -2.651 ns, 61 of 16,717 endpoints, TNS -35.1 ns | `route-01` |
+| Hold, every mode and corner | no negative slack | -0.062 ns (shift), -0.057 ns (func) | `route-01` |
+| Recovery | no negative slack | -0.266 ns on the chip reset tree | `route-01` |
+| Slew, capacitance, fanout | Liberty's limits | 212 slew and 64 capacitance misses, one clock buffer at fanout 16 | `route-01` |
+| Clock-pin slew at typical | 150 ps | 659 ps on 20 pins | `route-01` |
+| Global-route overflow | 0 | 0 | `route-01` |
+| Router and antenna violations | 0 | 0 and 0 | `route-01` |
+| DRC | no violation | 19 density items (Metal2 global, Metal2 to Metal5 windows), other decks clean | `route-01` |
+| LVS | clean | 24 of 24 items pass | `route-01` |
+| Equivalence, final to synthesized netlist | proved | passes | `route-01` |
+| Final netlist against the RTL | proved | 760 of 7,468 registers unmatched, one reported different | `route-01` |
+| Bench on the synthesized and final netlists | passes | passes from four starts | `route-01` |
+| Power on the workload | reported | 42.4 mW | `route-01` |
+| Static IR drop | at most 3% per rail | passes on VDD and VSS | `route-01` |
+| DC current density | technology LEF limits | worst 31.2% of the limit | `make current_density` on `route-01` |
+| SRAM-path setup slack | at least 0.4 ns | 0.193 ns at `u_accum1` A_DOUT[8] | `make sram_slack` on `route-01` |
+| Hold buffers | under 8% of cell area | 4.17% | `route-01` |
+| Utilisation | 56% in a square core | 56.05%, core 1,861.44 x 1,859.76 um, die 2,630 um | `route-01` |
+| Scan shift | every chain shifts | 4 chains of 1,880 to 1,881 flops, every bit out as shifted in | `make scan_shift` on `route-01` |
 | Throughput | at most 2.0 cycles per sample, no drops | 2.0, 0 dropped | bench `test=workload` |
 | FFT, nine passes | under 2,600 cycles | 2,360 | bench `test=sweep` |
 | BIST, nine macros | under 20,000 cycles | 10,248 | bench `test=bist` |
-| Cells | about 31,000 (ceiling 62,000) | 55,331 logic cells without buffers | `synth-01` |
-| Utilisation | 56% in a square core | 55.99%, core 1,862.9 x 1,863.5 um, die 2,630 um | `place-01` |
-| SRAM-path setup slack | at least 0.4 ns | 0.136 ns at `u_accum0` (placed, estimated) | `make sram_slack` on `place-01` |
-| Mutants caught | 85% of 30, 70% of 20 in control logic | 17 of 30 (56.7%) before the last bench additions; control draw passed | `bench-01` |
-| Hold buffers | under 8% of cell area | not built yet | |
-| Static IR drop | at most 3% per rail | not run | |
-| Timing at both corners, three modes | met | not run | |
+| Coverage | 90% of lines and branches | 99.3% of lines, 98.0% of branches | `route-01` |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | 21 of 30 (70%); control draw 15 of 20 passes | eff30e8 |
 
-Open items are listed in signoff/pending and tb/pending.
+Every miss stands in signoff/pending with its figure. The routing check
+counts the signal ports, which a pad ring puts on the TopMetal2 bond pads,
+as nets above Metal5, so that item cannot pass with bond pads as ports. It is
+listed as a limit that does not fit the pad ring.
 
 ## Building and testing
 
@@ -45,10 +63,15 @@ The test command, which continuous integration runs, is:
 
     make ci
 
-It runs the sign-off command's lock, design and bench checks, the flow through
-global placement, `signoff run --early` on the placed database and the
+It runs the sign-off command's lock, design, bench and mutant checks, the flow
+through global placement, `signoff run --early` on the placed database and the
 floorplan check. `make model` runs the reference model's self-checks and
 writes the bench cases in tests/cases/.
+
+`make signoff` runs every stage to the GDS (clock tree, shift-mode hold
+repair, global and detailed routing, the timing ECO, fill, seal ring), then
+the whole `signoff run` and the project's own checks (`make checks`). It takes
+about four hours on 8 threads. `make picture` draws the final layout.
 
 Tools that the project needs, all found on the PATH: `signoff` (the sign-off
 command, version 1.6), OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`),
