@@ -531,8 +531,18 @@ back to back. From north to south:
      - about 800
 
 Lane configuration and the time base stay in L1, and host reads are muxed to
-32 bits there, so the register bus stays narrow. Halos are 40 um on the pin
-edges, and soft blockages keep the placer out of the corridors' mouths.
+32 bits there, so the register bus stays narrow. Each lane registers the
+register bus as it arrives, so the bus crosses the macro rows in a cycle of
+its own, and the register file takes a lane word four cycles after
+addressing it. Halos are 40 um on the pin edges, and soft blockages keep the
+placer out of the corridors' mouths.
+
+During global placement every unit's cells are held in their band by a
+region. The register file and the reset synchronisers reach every band, so
+they join no region and the placer puts them in the corridors. A net
+between two bands must go round a macro row through a corridor, while
+placement estimates it as a straight line over the macros, so timing at
+placement does not show these nets. They are judged at global route.
 
 The power grid is a core ring on TopMetal1 and TopMetal2, with TopMetal1
 vertical and TopMetal2 horizontal straps over the core, Metal1 rails, and

@@ -211,6 +211,9 @@ if { [lsort [dict keys $macros]] ne [lsort $units] } {
 set band_units(L1) {u_adc_capture u_adc_fifo u_pps_sync gen_lane* u_sample_writer
   u_samples0 u_samples1 u_adc_clk_mux u_adc_rst_sync}
 set band_units(L2) {u_fft_loader u_fft_engine u_detector u_fft0 u_fft1 u_accum0 u_accum1}
+# The reset synchronisers and the register file reach every band, so they
+# join no band and the placer puts them between the bands.
+set free_units {u_rst_sync u_dp_rst_sync u_reg_file}
 proc unit_band { unit } {
   global band_units
   foreach band {L1 L2} {
@@ -228,11 +231,13 @@ proc unit_band { unit } {
 # so each logic cell joins the band of the nearest register or macro that it
 # feeds. The macros only seed the search and stay out of the bands.
 set cell_band [dict create]
+set cell_unit [dict create]
 set queue {}
 foreach inst [$block getInsts] {
   set parts [split [plain_name $inst] /]
   if { ([[$inst getMaster] isCore] || [[$inst getMaster] isBlock]) && [llength $parts] > 2 } {
     dict set cell_band $inst [unit_band [lindex $parts 1]]
+    dict set cell_unit $inst [lindex $parts 1]
     lappend queue $inst
   }
 }
@@ -246,14 +251,17 @@ for {set next 0} {$next < [llength $queue]} {incr next} {
     set driver [$source getInst]
     if { [[$driver getMaster] isCore] && ![dict exists $cell_band $driver] } {
       dict set cell_band $driver $band
+      dict set cell_unit $driver [dict get $cell_unit $inst]
       lappend queue $driver
     }
   }
 }
 
-# Sum each band's area with every flop at its scan twin's size
-# Scan replacement follows and adds about 15 um2 to each flop, so the bands
-# are sized for the cells that they will hold.
+# Sum each band's area as the placer sees it
+# Scan replacement follows and adds about 15 um2 to each flop, so every flop
+# counts at its scan twin's size. Global placement pads each cell by one site
+# on either side, which adds 3.6 um2 a cell. Units of no band are left out.
+set pad_sites 2
 foreach band {L1 L2 L3} {
   set band_area($band) 0.0
 }
@@ -271,8 +279,10 @@ foreach inst [$block getInsts] {
       set master $twin
     }
   }
+  if { [dict exists $cell_unit $inst] && [dict get $cell_unit $inst] in $free_units } continue
   set band [dict get $cell_band $inst]
-  set band_area($band) [expr {$band_area($band) + double([$master getWidth]) * [$master getHeight]}]
+  set band_area($band) [expr {$band_area($band) \
+    + double([$master getWidth] + $pad_sites * $site_width) * [$master getHeight]}]
 }
 puts "Cells that feed no register or macro, given to L3: $unbanded"
 
@@ -341,6 +351,39 @@ place_row u_history0 u_history1 $history_y R0
 place_row u_accum0 u_accum1 $accum_y MX
 place_row u_fft0 u_fft1 $fft_y R0
 place_row u_samples0 u_samples1 $samples_y MX
+
+# Fence each band's cells
+# Global placement keeps every group inside its region. u_tracks joins the
+# L3 group, because a region's placer sees only its own fixed cells. The
+# groups only steer global placement, and place.tcl removes them after it.
+# Cells of no group can only go where no region lies, which here is the
+# corridors and the halos.
+set band_box(L3) [list $core_left $core_bottom $core_right [expr {$history_y - $halo}]]
+set band_box(L2) [list $core_left [expr {$accum_y + $beyond_pins}] $core_right [expr {$fft_y - $halo}]]
+set band_box(L1) [list $core_left [expr {$samples_y + $beyond_pins}] $core_right [$core yMax]]
+foreach band {L1 L2 L3} {
+  set region [odb::dbRegion_create $block band_$band]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region {*}$band_box($band)
+  set band_group($band) [odb::dbGroup_create $region band_$band]
+}
+set free_cells 0
+dict for {inst band} $cell_band {
+  if { ![[$inst getMaster] isCore] } continue
+  if { [dict exists $cell_unit $inst] && [dict get $cell_unit $inst] in $free_units } {
+    incr free_cells
+    continue
+  }
+  $band_group($band) addInst $inst
+}
+puts "Cells left out of the band groups: $free_cells"
+$band_group(L3) addInst $tracks
+foreach band {L1 L2 L3} {
+  lassign $band_box($band) x0 y0 x1 y1
+  puts [format "Region band_%s: (%.2f, %.2f) to (%.2f, %.2f), %d cells" $band \
+    [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}] [expr {double($x1) / $dbu}] \
+    [expr {double($y1) / $dbu}] [llength [$band_group($band) getInsts]]]
+}
 
 # Report the macro places
 foreach unit $units {

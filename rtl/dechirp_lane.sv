@@ -52,6 +52,26 @@ module dechirp_lane (
         COMB_ROUND_Q = 3'd7
     } comb_state_t;
 
+    // Register the host bus at the lane
+    // The register file sits in another band, so the bus crosses a macro row
+    // and gets a whole cycle of its own. Reads and writes take effect one
+    // cycle later, which the register file allows for.
+    logic        host_we;
+    logic [3:0]  host_addr;
+    logic [31:0] host_wdata;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            host_we    <= 1'b0;
+            host_addr  <= '0;
+            host_wdata <= '0;
+        end else begin
+            host_we    <= cfg_we;
+            host_addr  <= cfg_addr;
+            host_wdata <= cfg_wdata;
+        end
+    end
+
     // Register writes
     logic write_control;
     logic write_start_second;
@@ -62,14 +82,14 @@ module dechirp_lane (
     logic write_rate;
     logic write_status;
 
-    assign write_control        = cfg_we && cfg_addr == ADDR_CONTROL;
-    assign write_start_second   = cfg_we && cfg_addr == ADDR_START_SECOND;
-    assign write_repeat_seconds = cfg_we && cfg_addr == ADDR_REPEAT_SECONDS;
-    assign write_start_offset   = cfg_we && cfg_addr == ADDR_START_OFFSET;
-    assign write_sweep_frames   = cfg_we && cfg_addr == ADDR_SWEEP_FRAMES;
-    assign write_freq_start     = cfg_we && cfg_addr == ADDR_FREQ_START;
-    assign write_rate           = cfg_we && cfg_addr == ADDR_RATE;
-    assign write_status         = cfg_we && cfg_addr == ADDR_STATUS;
+    assign write_control        = host_we && host_addr == ADDR_CONTROL;
+    assign write_start_second   = host_we && host_addr == ADDR_START_SECOND;
+    assign write_repeat_seconds = host_we && host_addr == ADDR_REPEAT_SECONDS;
+    assign write_start_offset   = host_we && host_addr == ADDR_START_OFFSET;
+    assign write_sweep_frames   = host_we && host_addr == ADDR_SWEEP_FRAMES;
+    assign write_freq_start     = host_we && host_addr == ADDR_FREQ_START;
+    assign write_rate           = host_we && host_addr == ADDR_RATE;
+    assign write_status         = host_we && host_addr == ADDR_STATUS;
 
     // Configuration registers
     logic        enable;
@@ -89,7 +109,7 @@ module dechirp_lane (
     logic abort_now;
     logic sweep_done;
 
-    assign disable_write = write_control && !cfg_wdata[0];
+    assign disable_write = write_control && !host_wdata[0];
     assign start_match   = ts_valid && enable && sweep_frames != 16'd0
                            && ts_second == next_start && ts_index == start_offset;
     assign start_now     = start_match && !active && !disable_write;
@@ -109,32 +129,32 @@ module dechirp_lane (
             next_start     <= '0;
         end else begin
             if (write_control) begin
-                if (!cfg_wdata[0]) begin
+                if (!host_wdata[0]) begin
                     enable <= 1'b0;
                 end else if (!enable_block) begin
                     enable <= 1'b1;
                 end
             end
             if (write_start_second) begin
-                start_second <= cfg_wdata;
+                start_second <= host_wdata;
             end
             if (write_repeat_seconds) begin
-                repeat_seconds <= cfg_wdata[15:0];
+                repeat_seconds <= host_wdata[15:0];
             end
             if (write_start_offset) begin
-                start_offset <= cfg_wdata[25:0];
+                start_offset <= host_wdata[25:0];
             end
             if (write_sweep_frames) begin
-                sweep_frames <= cfg_wdata[15:0];
+                sweep_frames <= host_wdata[15:0];
             end
             if (write_freq_start) begin
-                freq_start <= cfg_wdata;
+                freq_start <= host_wdata;
             end
             if (write_rate) begin
-                rate <= cfg_wdata;
+                rate <= host_wdata;
             end
             if (write_start_second) begin
-                next_start <= cfg_wdata;
+                next_start <= host_wdata;
             end else if (start_now) begin
                 next_start <= next_start + {16'd0, repeat_seconds};
             end
@@ -171,12 +191,12 @@ module dechirp_lane (
             end
             if (missed_now) begin
                 start_missed <= 1'b1;
-            end else if (write_status && cfg_wdata[1]) begin
+            end else if (write_status && host_wdata[1]) begin
                 start_missed <= 1'b0;
             end
             if (overrun) begin
                 overrun_seen <= 1'b1;
-            end else if (write_status && cfg_wdata[2]) begin
+            end else if (write_status && host_wdata[2]) begin
                 overrun_seen <= 1'b0;
             end
             sweep_start <= start_now;
@@ -189,7 +209,7 @@ module dechirp_lane (
         if (!rst_n) begin
             cfg_rdata <= '0;
         end else begin
-            case (cfg_addr)
+            case (host_addr)
                 ADDR_CONTROL:        cfg_rdata <= {31'd0, enable};
                 ADDR_START_SECOND:   cfg_rdata <= start_second;
                 ADDR_REPEAT_SECONDS: cfg_rdata <= {16'd0, repeat_seconds};

@@ -348,10 +348,10 @@ module reg_file #(
                     end
                 end
 
-                // Read a lane register three cycles after addressing it
+                // Read a lane register four cycles after addressing it
                 LANE_WAIT: begin
                     wait_count <= wait_count + 2'd1;
-                    if (wait_count == 2'd2) begin
+                    if (wait_count == 2'd3) begin
                         rdata <= lane_rdata;
                         state <= DONE;
                     end

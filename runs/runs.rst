@@ -71,3 +71,12 @@ tree, clocks are ideal and parasitics are estimated from placement.
      - 0
      - 0 router, 19 density
      - 1.083 with fill excluded
+   * - ``grt-02``
+     - see record
+     - global route
+     - -0.079
+     - -0.079
+     - -0.031
+     - 0
+     - not run
+     - 1.086 after repair
