@@ -155,9 +155,15 @@ $(FLOW_BUILD)/6_1_merged.gds: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/klayout.ly
 $(FLOW_BUILD)/6_2_front_fill.gds: $(FLOW_BUILD)/6_1_merged.gds $(CARACARA_ROOT)/flow/fill.py
 	klayout -zz -rd input=$< -rd output=$@ -r $(CARACARA_ROOT)/flow/fill.py
 
-$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_2_front_fill.gds
+# Metal1 to Metal5 fill of the project's own, then the kit's TopMetal fill
+# The kit's metal fill left the routed core under the 25% window density
+# on Metal2 to Metal5, so it fills only the TopMetal layers here.
+$(FLOW_BUILD)/6_3_metal_fill.gds: $(FLOW_BUILD)/6_2_front_fill.gds $(CARACARA_ROOT)/flow/metal_fill.py
+	klayout -zz -rd input=$< -rd output=$@ -r $(CARACARA_ROOT)/flow/metal_fill.py
+
+$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_3_metal_fill.gds
 	$(KLAYOUT_KIT_ENV) klayout -n sg13g2 -zz -r $(KLAYOUT_KIT)/tech/scripts/filler.py \
-	  -rd output_file=$@ -rd no_activ $<
+	  -rd output_file=$@ -rd no_activ -rd no_metal $<
 
 # Floorplan and scan targets on the placed design
 CHECK_ODB ?= $(FLOW_BUILD)/5_place.odb

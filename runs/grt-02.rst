@@ -9,7 +9,7 @@ together and goes through the tree, shift hold repair and global route:
 - every lane registers its host bus (write enable, address and write data)
   before use, so the register file reaches the lanes through a register
   stage of its own, and the register file reads a lane word one cycle later
-  (RTL change, bench passes with every run);
+  (RTL change; the bench passes with every run, and the mutants catch 21 of 30 as before);
 - the band fences of fp-01 run r3: each unit's cells are held in its band
   of the plan during global placement, with the register file and the reset
   synchronisers free, and the bands sized from their members.
@@ -63,8 +63,38 @@ alone read -2.279 ns before repair and was not repaired.
 
 The floorplan check and ``signoff run --early`` pass on this placement.
 
+Detailed route
+--------------
+
+The run went on through detailed routing (no router or antenna violation
+after three antenna rounds, from 50 nets before them) and extraction, with
+capacitance scaled as sign-off does. The ECO was stopped before its repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Routed and extracted, before the ECO
+     - route-01
+     - grt-02
+   * - WNS (ns)
+     - -2.498
+     - -1.495
+   * - TNS (ns)
+     - -126.8
+     - -91.4
+   * - Hold (ns)
+     - -0.181
+     - -0.198
+   * - ``clk`` skew at the slow corner (ns)
+     - 1.094
+     - 0.872
+
+The routed design again reads about 1.4 ns worse than global route, so the
+gap between the global-route estimate and the extracted wires, not only the
+placement, is left to close.
+
 Not run
 -------
 
-Detailed routing, the ECO, the GDS and a sign-off run of this flow were not
-finished in this run.
+The ECO, the GDS and a sign-off run of this flow were not finished, and its
+worst routed paths were not read.

@@ -72,7 +72,7 @@ tree, clocks are ideal and parasitics are estimated from placement.
      - 0 router, 19 density
      - 1.083 with fill excluded
    * - ``grt-02``
-     - see record
+     - 530cc2b
      - global route
      - -0.079
      - -0.079
@@ -80,3 +80,12 @@ tree, clocks are ideal and parasitics are estimated from placement.
      - 0
      - not run
      - 1.086 after repair
+   * - ``grt-02``
+     - 530cc2b
+     - detailed route, extracted, before the ECO
+     - -1.495
+     - -91.4
+     - -0.198
+     - 0
+     - 0 router, 0 antenna
+     - n/a

@@ -52,6 +52,14 @@ unlisted. The RTL is not frozen. Bench figures come from commit eff30e8.
 | Coverage | 90% of lines and branches | 99.3% of lines, 98.0% of branches | `route-01` |
 | Mutants caught | 85% of 30, 70% of 20 in control logic | 21 of 30 (70%); control draw 15 of 20 passes | eff30e8 |
 
+Two changes followed route-01 and have not been through a whole sign-off run
+yet. Commit 530cc2b registers the lane host bus and holds every unit in its
+band during placement: at global route after repair, run `grt-02` reads
+WNS -0.079 ns and hold -0.031 ns, against -1.012 ns and -0.261 ns for the
+flow of route-01, and -1.495 ns once routed and extracted, against
+-2.498 ns at the same point of route-01. The project's own metal fill (`flow/metal_fill.py`, run
+`fill-01`) clears the 19 density items on route-01's GDS.
+
 Every miss stands in signoff/pending with its figure. The routing check
 counts the signal ports, which a pad ring puts on the TopMetal2 bond pads,
 as nets above Metal5, so that item cannot pass with bond pads as ports. It is
