@@ -40,10 +40,11 @@ On route-01's GDS before metal fill the script took 5 min 42 s and 1.4 GB.
      - 42.56%
      - 44.08%
 
-The density deck found no item on the filled GDS, neither a minimum nor a
-maximum. That deck run used the script before its last change, which drops
-pieces with slanted edges and so removes 0.001 to 0.003 mm2 of fill a layer;
-the densities above are those of the final script. The narrowest margin is Metal5 in the window (400, 800) to
+The density deck, run with the sign-off run's options on the filled GDS,
+found no item, neither a minimum nor a maximum (44 minutes on one thread).
+It ran on the final script, and once before on a version that still kept
+pieces with slanted edges, also with no item. The narrowest margin is Metal5
+in the window (400, 800) to
 (1200, 1600), at 25.4%, where the SRAMs take most of the area and get no
 fill. The deck's fill table of the kit's main deck (MFil.a2 and MFil.c on
 Metal1 to Metal5) found nothing on the fill as well.
