@@ -79,7 +79,7 @@ writes the bench cases in tests/cases/.
 `make signoff` runs every stage to the GDS (clock tree, shift-mode hold
 repair, global and detailed routing, the timing ECO, fill, seal ring), then
 the whole `signoff run` and the project's own checks (`make checks`). It takes
-about four hours on 8 threads. `make picture` draws the final layout.
+four to five hours on 8 threads. `make picture` draws the final layout.
 
 Tools that the project needs, all found on the PATH: `signoff` (the sign-off
 command, version 1.6), OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`),
