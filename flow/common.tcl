@@ -87,6 +87,24 @@ proc report_hold_area { } {
   puts [format "Hold buffers %.0f um2 of %.0f um2 cell area (%.2f%%)" $hold $total [expr {100.0 * $hold / $total}]]
 }
 
+# Report slack at both corners and the area
+proc report_stage { } {
+  report_tns -digits 3
+  report_wns -digits 3
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  report_design_area
+  report_hold_area
+}
+
+# Write the worst setup paths at the slow corner and hold paths at the fast one
+proc write_paths { report } {
+  set path $::env(FLOW_BUILD)/$report
+  report_checks -corner slow -path_delay max -group_path_count 10 -format full_clock_expanded \
+    -fields {slew cap input_pins fanout} > $path
+  report_checks -corner fast -path_delay min -group_path_count 10 -format full_clock_expanded >> $path
+}
+
 # Write a stage's database
 proc write_stage { odb } {
   write_db $::env(FLOW_BUILD)/$odb

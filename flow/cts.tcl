@@ -241,10 +241,5 @@ estimate_parasitics -placement
 
 # Report the repaired tree and timing
 source $::env(CARACARA_ROOT)/scripts/clock_report.tcl
-report_tns -digits 3
-report_wns -digits 3
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-report_design_area
-report_hold_area
+report_stage
 write_stage 6_2_cts.odb

@@ -36,13 +36,5 @@ write_stage 6_4_grt.odb
 
 # Report routed timing and area
 estimate_parasitics -global_routing
-report_tns -digits 3
-report_wns -digits 3
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-report_design_area
-report_hold_area
-report_checks -corner slow -path_delay max -group_path_count 10 -format full_clock_expanded \
-  -fields {slew cap input_pins fanout} > $::env(FLOW_BUILD)/6_4_timing.rpt
-report_checks -corner fast -path_delay min -group_path_count 10 -format full_clock_expanded \
-  >> $::env(FLOW_BUILD)/6_4_timing.rpt
+report_stage
+write_paths 6_4_timing.rpt

@@ -89,3 +89,12 @@ tree, clocks are ideal and parasitics are estimated from placement.
      - 0
      - 0 router, 0 antenna
      - n/a
+   * - ``fill-01``
+     - 7be16fc
+     - GDS metal fill on route-01's database
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 density
+     - n/a
