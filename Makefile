@@ -44,7 +44,7 @@ signoff: gds
 	exit $$status
 
 signoff-run:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/caracara
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out build/signoff/caracara
 
 # Hand-off views, one session for each corner
 VIEWS_DIR ?= $(CARACARA_ROOT)/build/views
