@@ -6,8 +6,20 @@ hierarchy -check -top $::env(DESIGN_NAME)
 
 # Flatten and run the coarse passes
 scratchpad -set flatten.separator $::env(SYNTH_HIER_SEPARATOR)
-set synth_args [concat [env_var_or_empty SYNTH_ARGS] \
+set synth_args [concat [env_var_or_empty SYNTH_ARGS] -nofsm \
   -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
+
+# Keep every register apart
+# Equal registers in different units, such as each SRAM wrapper's copy of
+# the test bus, are there to be placed beside their loads. Merged, one
+# register drove all nine macros across the core and missed setup by 1.5 ns,
+# and the sign-off comparison with the RTL found no partner for the copies.
+# State machines keep their RTL encoding for the same comparison.
+yosys proc
+yosys flatten
+set registers [tee -q -s result.string select -count t:\$*dff* t:\$*dffe*]
+setattr -set keep 1 t:\$*dff* t:\$*dffe*
+puts "Register cells kept apart: $registers"
 synth -flatten -run :fine {*}$synth_args
 
 # Stop on memories that would become flops
@@ -56,6 +68,8 @@ dfflibmap {*}$lib_args {*}$lib_dont_use_args
 opt
 setundef -zero
 log_cmd abc {*}$abc_args
+# Let the last clean-up drop registers that nothing reads
+setattr -unset keep t:sg13g2_*df* t:sg13g2_*dl*
 splitnets
 opt_clean -purge
 
