@@ -25,7 +25,43 @@ proc load_stage { odb } {
 # Apply what the database does not keep
 proc set_stage_options { } {
   source $::env(PLATFORM_DIR)/setRC.tcl
+  set_corner_rc
   set_dont_use $::env(DONT_USE_CELLS)
+}
+
+# Scale the estimated wire capacitance to the extracted wires of each corner
+# Run route-01 had 836 pF of extracted wire capacitance at the typical
+# corner, where its routed length on each layer at the platform's values
+# gives 763 pF; the slow and fast corners take 1.12 and 0.88 of the
+# typical, so 936 and 736 pF. The estimates of each corner are scaled alike,
+# so that placement and global routing repair the wires that routing gives.
+set ::corner_wire_scale {slow 1.227 fast 0.964}
+proc set_corner_rc { } {
+  set file [open $::env(PLATFORM_DIR)/setRC.tcl]
+  set lines [split [read $file] "\n"]
+  close $file
+  set commands 0
+  foreach line $lines {
+    if { ![regexp {^\s*(set_layer_rc|set_wire_rc)\s+(.*)$} $line -> command arguments] } continue
+    dict for {corner scale} $::corner_wire_scale {
+      set scaled {}
+      set next_is_cap 0
+      foreach word $arguments {
+        if { $next_is_cap } {
+          set word [expr {$word * $scale}]
+          set next_is_cap 0
+        } elseif { $word eq "-capacitance" } {
+          set next_is_cap 1
+        }
+        lappend scaled $word
+      }
+      $command {*}$scaled -corner $corner
+    }
+    incr commands
+  }
+  if { $commands < 7 } {
+    error "setRC.tcl gave $commands RC settings, fewer than the layers and wire kinds"
+  }
 }
 
 # Set the routing layers and the share of each held back

@@ -59,3 +59,6 @@ export MAX_ROUTING_LAYER = Metal5
 
 # Placement
 export PLACE_DENSITY = 0.66
+
+# Clock tree: distance between trunk buffers in um
+export CTS_BUF_DISTANCE ?= 150

@@ -101,10 +101,46 @@ puts "Clock gate copies, one for each further band: $clones"
 # builder finds no layout for its dummy loads here (CTS-0118), so it
 # balances without them.
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 \
-  -sink_clustering_max_diameter 60 -distance_between_buffers 150 \
+  -sink_clustering_max_diameter 60 -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
   -buf_list {sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8 \
   -sink_clustering_buffer sg13g2_buf_4 -dont_use_dummy_load -obstruction_aware \
   -repair_clock_nets
+
+# Split tree buffers that drive more than eight pins
+# The tree builder gave one clock gate's root buffer sixteen loads (run
+# route-01), over the Liberty fanout limit of 8. Such loads are sorted by
+# position and taken in groups of eight, each behind a buffer of its own at
+# the group's centre.
+estimate_parasitics -placement
+set splits 0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] ni {sg13g2_buf_4 sg13g2_buf_8} } continue
+  set net [[$inst findITerm X] getNet]
+  if { $net eq "NULL" || [$net getSigType] ne "CLOCK" } continue
+  set loads [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [continue] : $iterm} }]
+  if { [llength $loads] <= 8 } continue
+  set placed [lmap iterm $loads { lassign [[$iterm getInst] getLocation] x y; list $iterm $x $y }]
+  set placed [lsort -integer -index 1 $placed]
+  set groups [expr {([llength $loads] + 7) / 8}]
+  set size [expr {([llength $loads] + $groups - 1) / $groups}]
+  for { set first 0 } { $first < [llength $placed] } { incr first $size } {
+    set group [lrange $placed $first [expr {$first + $size - 1}]]
+    set sum_x 0
+    set sum_y 0
+    foreach load $group {
+      incr sum_x [lindex $load 1]
+      incr sum_y [lindex $load 2]
+    }
+    set dbu [$block getDefUnits]
+    set name [$inst getName]_split$first
+    insert_buffer -buffer_cell [[$inst getMaster] getName] \
+      -load_pins [lmap load $group { sta_pin [lindex $load 0] }] \
+      -location [list [expr {$sum_x / double([llength $group]) / $dbu}] [expr {$sum_y / double([llength $group]) / $dbu}]] \
+      -buffer_name $name -net_name $name
+    incr splits
+  }
+}
+puts "Clock buffers added to keep tree fanout at eight: $splits"
 
 # Legalise the tree before measuring it
 detailed_placement
@@ -227,7 +263,7 @@ report_worst_slack -min -digits 3
 write_stage 6_1_tree.odb
 
 # Repair slew and capacitance that the moves left
-repair_design
+repair_design -slew_margin 50 -cap_margin 25
 detailed_placement
 estimate_parasitics -placement
 

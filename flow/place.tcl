@@ -56,7 +56,7 @@ source $::env(CARACARA_ROOT)/flow/stitch_scan.tcl
 
 # Repair slew, capacitance and fanout, then legalise
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 50 -cap_margin 25
 detailed_placement
 
 # Repair setup and legalise again

@@ -13,6 +13,75 @@ set_stage_options
 set_routing_options
 estimate_parasitics -placement
 
+# Balance the muxed branches in shift
+# In shift the adc_clk and spi_sck registers take clk through their test
+# clock muxes, whose trees are short: in run route-01 the spi_sck registers
+# were clocked 1.47 ns ahead of the mean of all registers at the slow
+# corner. Delay cells between the clk tree and each mux's clk input lift
+# the branch's mean arrival to the mean of the other clk registers; the
+# functional modes select the other mux input and are not changed.
+source $::env(CARACARA_ROOT)/flow/clock_balance.tcl
+proc mean_arrival { pins } {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [dict get [rise_arrivals $pin] slow]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+proc registers_below { net } {
+  set registers {}
+  foreach load [net_loads $net] {
+    lassign [below $load] more gates
+    lappend registers {*}$more
+    foreach gate $gates {
+      lappend registers {*}[registers_below [[$gate findITerm GCLK] getNet]]
+    }
+  }
+  return $registers
+}
+set muxes {u_core/u_adc_clk_mux/u_mux u_core/u_spi_clk_mux/u_mux}
+set branch_pins [dict create]
+set in_branch [dict create]
+foreach mux $muxes {
+  set pins [registers_below [[sta::sta_to_db_pin [get_pins $mux/X]] getNet]]
+  if { ![llength $pins] } {
+    error "no registers found behind $mux"
+  }
+  dict set branch_pins $mux $pins
+  foreach pin $pins { dict set in_branch [get_full_name $pin] 1 }
+}
+set other_pins {}
+foreach pin [all_registers -clock_pins] {
+  set cell [get_property [get_cells -of_objects $pin] ref_name]
+  if { [string match *lgcp* $cell] || [string match RM_IHPSG13_* $cell] } continue
+  if { ![dict exists $in_branch [get_full_name $pin]] } {
+    lappend other_pins $pin
+  }
+}
+set target [mean_arrival $other_pins]
+dict for {mux pins} $branch_pins {
+  set added 0
+  foreach {cell step} {sg13g2_dlygate4sd3_1 0.6e-9 sg13g2_buf_4 0.12e-9} {
+    set cells 0
+    while { $target - [mean_arrival $pins] > $step } {
+      if { [incr cells] > 8 } {
+        error "$mux: eight $cell cells did not reach the target"
+      }
+      set input [get_pins $mux/A1]
+      set name shift_delay_[string map {/ _} [file dirname $mux]]_$added
+      lassign [[sta::sta_to_db_pin $input] getAvgXY] ok x y
+      insert_buffer -buffer_cell $cell -load_pins $input -buffer_name $name -net_name $name \
+        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+      estimate_parasitics -placement
+      incr added
+    }
+  }
+  puts [format "%s: %d registers at %.3f ns against %.3f ns, %d delay cells" $mux [llength $pins] \
+    [expr {[mean_arrival $pins] * 1e9}] [expr {$target * 1e9}] $added]
+}
+detailed_placement
+estimate_parasitics -placement
+
 # Repair hold with the same margin as the functional mode
 report_worst_slack -min -digits 3
 repair_timing -hold -hold_margin 0.05

@@ -98,3 +98,12 @@ tree, clocks are ideal and parasitics are estimated from placement.
      - n/a
      - 0 density
      - n/a
+   * - ``grt-03``
+     - 774c60e and the next commit
+     - global route
+     - -0.908
+     - -16.6
+     - -0.190
+     - 0
+     - not run
+     - 1.140 after repair
