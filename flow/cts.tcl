@@ -106,23 +106,21 @@ clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 \
   -sink_clustering_buffer sg13g2_buf_4 -dont_use_dummy_load -obstruction_aware \
   -repair_clock_nets
 
-# Split tree buffers that drive more than eight pins
-# The tree builder gave one clock gate's root buffer sixteen loads (run
-# route-01), over the Liberty fanout limit of 8. Such loads are sorted by
-# position and taken in groups of eight, each behind a buffer of its own at
-# the group's centre.
-estimate_parasitics -placement
-set splits 0
-foreach inst [$block getInsts] {
-  if { [[$inst getMaster] getName] ni {sg13g2_buf_4 sg13g2_buf_8} } continue
+# Split a tree buffer's loads into groups along their longer spread
+# Each group gets a buffer of the same size at its centre.
+proc split_loads { inst groups suffix } {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
   set net [[$inst findITerm X] getNet]
-  if { $net eq "NULL" || [$net getSigType] ne "CLOCK" } continue
   set loads [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [continue] : $iterm} }]
-  if { [llength $loads] <= 8 } continue
   set placed [lmap iterm $loads { lassign [[$iterm getInst] getLocation] x y; list $iterm $x $y }]
-  set placed [lsort -integer -index 1 $placed]
-  set groups [expr {([llength $loads] + 7) / 8}]
-  set size [expr {([llength $loads] + $groups - 1) / $groups}]
+  set xs [lmap load $placed { lindex $load 1 }]
+  set ys [lmap load $placed { lindex $load 2 }]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set placed [lsort -integer -index $axis $placed]
+  set size [expr {([llength $placed] + $groups - 1) / $groups}]
+  set added 0
   for { set first 0 } { $first < [llength $placed] } { incr first $size } {
     set group [lrange $placed $first [expr {$first + $size - 1}]]
     set sum_x 0
@@ -131,13 +129,37 @@ foreach inst [$block getInsts] {
       incr sum_x [lindex $load 1]
       incr sum_y [lindex $load 2]
     }
-    set dbu [$block getDefUnits]
-    set name [$inst getName]_split$first
+    set name [$inst getName]_${suffix}$first
     insert_buffer -buffer_cell [[$inst getMaster] getName] \
       -load_pins [lmap load $group { sta_pin [lindex $load 0] }] \
-      -location [list [expr {$sum_x / double([llength $group]) / $dbu}] [expr {$sum_y / double([llength $group]) / $dbu}]] \
+      -location [list [expr {$sum_x / double([llength $group]) / $dbu}] \
+                      [expr {$sum_y / double([llength $group]) / $dbu}]] \
       -buffer_name $name -net_name $name
-    incr splits
+    incr added
+  }
+  return $added
+}
+proc clock_tree_buffers { } {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [[$inst getMaster] getName] ni {sg13g2_buf_4 sg13g2_buf_8} } continue
+    set net [[$inst findITerm X] getNet]
+    if { $net ne "NULL" && [$net getSigType] eq "CLOCK" } {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# Split tree buffers that drive more than eight pins
+# The tree builder gave one clock gate's root buffer sixteen loads (run
+# route-01), over the Liberty fanout limit of 8. Such loads are taken in
+# groups of eight at most.
+set splits 0
+foreach inst [clock_tree_buffers] {
+  set loads [expr {[llength [[[$inst findITerm X] getNet] getITerms]] - 1}]
+  if { $loads > 8 } {
+    incr splits [split_loads $inst [expr {($loads + 7) / 8}] split]
   }
 }
 puts "Clock buffers added to keep tree fanout at eight: $splits"
@@ -149,6 +171,34 @@ detailed_placement
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
+
+# Split tree nets whose far registers see a slow clock edge
+# Sign-off allows 150 ps of clock slew at the typical corner. In run
+# route-01 20 register clock pins were over it, on upper tree nets that
+# reach a few registers hundreds of um away. A tree buffer with a register
+# load over 0.12 ns at the slow corner (in the SDC's unit, ns) gets its loads
+# split in two, twice at most.
+set slew_limit 0.12
+for { set round 0 } { $round < 2 } { incr round } {
+  set splits 0
+  foreach inst [clock_tree_buffers] {
+    set net [[$inst findITerm X] getNet]
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } continue
+      set pin [sta_pin $iterm]
+      if { [get_property $pin is_register_clock] } {
+        set worst [expr {max($worst, [get_property $pin slew_max_rise])}]
+      }
+    }
+    if { $worst > $slew_limit && [llength [$net getITerms]] > 2 } {
+      incr splits [split_loads $inst 2 slew${round}_]
+    }
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  puts "Clock slew round $round: $splits buffers added"
+}
 
 # Balance the gated branches
 # The tree builder balances each clock gate's subtree on its own, so the

@@ -99,7 +99,7 @@ tree, clocks are ideal and parasitics are estimated from placement.
      - 0 density
      - n/a
    * - ``grt-03``
-     - 774c60e and the next commit
+     - 04e3337
      - global route
      - -0.908
      - -16.6
