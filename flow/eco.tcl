@@ -39,13 +39,14 @@ foreach inst [$block getInsts] {
 }
 
 # Repair on the extracted parasitics
-# Routed wires came out longer than placement estimated: some drivers saw
-# 0.4 pF and a 2.6 ns slew. Slew and capacitance are repaired first, then
-# setup with a small margin, then hold at both corners. Hold is repaired
-# last and may not give back setup.
+# Setup is repaired with a small margin, then hold at both corners. Hold is
+# repaired last and may not give back setup. Slew and capacitance are not
+# repaired here: on extracted parasitics repair_design cannot rebuffer
+# (RSZ-0075) and split fanout with the smallest buffers, which routed to
+# 0.52 pF at 3.2 ns of slew and took the worst setup path from -1.50 ns to
+# -5.03 ns (run clean-01). Slew is repaired before routing instead.
 remove_fillers
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.05 -sequence "unbuffer,sizeup,swap,buffer"
 repair_timing -hold -hold_margin 0.05
 
