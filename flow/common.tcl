@@ -65,8 +65,18 @@ proc set_corner_rc { } {
 }
 
 # Set the routing layers and the share of each held back
+# Clock nets route on CLOCK_LAYERS, and their estimates take those layers'
+# values, when it is set
 proc set_routing_options { } {
-  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  if { [info exists ::env(CLOCK_LAYERS)] && $::env(CLOCK_LAYERS) ne "" } {
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+      -clock [join $::env(CLOCK_LAYERS) -]
+    foreach corner [dict keys $::corner_wire_scale] {
+      set_wire_rc -clock -layers $::env(CLOCK_LAYERS) -corner $corner
+    }
+  } else {
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  }
   # Metal2 carries most pin access and the SRAM pins, so it gets the largest
   # share held back. This took under half the router time of a flat setting.
   set_global_routing_layer_adjustment Metal2 0.65

@@ -62,3 +62,8 @@ export PLACE_DENSITY = 0.66
 
 # Clock tree: distance between trunk buffers in um
 export CTS_BUF_DISTANCE ?= 150
+
+# Clock nets: routing layers of the tree (empty: the signal layers)
+# On Metal2 and Metal3 the tree's nets across the macro rows came out up to
+# 0.8 ns slower at global route than the tree's estimate (run cts-02).
+export CLOCK_LAYERS ?= Metal4 Metal5

@@ -107,3 +107,12 @@ tree, clocks are ideal and parasitics are estimated from placement.
      - 0
      - not run
      - 1.140 after repair
+   * - ``cts-02``
+     - a81d321 and the next commit
+     - global route before repair (two variants)
+     - -1.460 with clock nets on Metal4 and Metal5
+     - -255.6
+     - -0.139
+     - 0
+     - not run
+     - n/a
