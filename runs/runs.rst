@@ -108,7 +108,7 @@ tree, clocks are ideal and parasitics are estimated from placement.
      - not run
      - 1.140 after repair
    * - ``cts-02``
-     - a81d321 and the next commit
+     - f9d19f1
      - global route before repair (two variants)
      - -1.460 with clock nets on Metal4 and Metal5
      - -255.6
