@@ -547,7 +547,10 @@ placement does not show these nets. They are judged at global route.
 The power grid is a core ring on TopMetal1 and TopMetal2, with TopMetal1
 vertical and TopMetal2 horizontal straps over the core, Metal1 rails, and
 Metal5 stripes across each macro's Metal4 supply pins (``VDD!``,
-``VDDARRAY!``, ``VSS!``). Signals route on Metal2 to Metal5. TopMetal2 lines
+``VDDARRAY!``, ``VSS!``). Signals route on Metal2 to Metal5, and the clock
+tree on Metal4 and Metal5, whose resistance per um is a quarter to a half of
+Metal2's and Metal3's, so that the tree's long nets across the macro rows
+keep the delay that the tree was balanced for. TopMetal2 lines
 wider than 5 um that run side by side for over 50 um stay 5 um apart, rings
 included. Supply enters only at the pads. The static drop is at most 3% per
 rail, and DC current density stays within the technology LEF's limits.

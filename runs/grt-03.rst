@@ -71,8 +71,53 @@ at global route, so this net was not mended. The worst hold path is
 by up to 0.73 ns at global route was not traced; the global-route estimate
 of the clock wires is the first thing to read.
 
+Detailed route
+--------------
+
+The run went on through detailed routing (no router or antenna violation,
+86 minutes at 7 threads) and extraction. Its clock nets
+route on all signal layers, since commit f9d19f1 came after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Routed and extracted, before the ECO
+     - grt-02
+     - grt-03
+   * - WNS (ns)
+     - -1.495
+     - -0.349
+   * - TNS (ns)
+     - -91.4
+     - -2.16
+   * - failing setup endpoints
+     - 293
+     - 15
+   * - hold (ns)
+     - -0.198
+     - -0.073
+   * - ``clk`` mean arrival / skew at the slow corner (ns)
+     - n/a / 0.872
+     - 4.242 / 0.868
+
+The scaled estimates now read more pessimistic than the extracted wires
+(mean clock arrival 4.728 ns at global route, 4.242 ns extracted). The
+remaining setup misses are the detector's link register to the tracker
+(-0.349 ns), the tracker's link register into four clock-gate enables
+(-0.27 to -0.23 ns), one SRAM read into the detector's accumulator
+(-0.19 ns) and the detector's strip counters (-0.11 ns).
+
+``signoff run --only slack,clocks,electrical`` on this routed database
+(run route-03, before the ECO and without fill) agrees: setup -0.349 ns in
+func and bist (15 of 17,302 endpoints, TNS -2.16 ns), recovery met, hold
+-0.073 ns at the fast corner (at an SRAM data input of ``u_history1``, 6
+endpoints in func, 10 in shift) and -0.005 ns at the slow corner; port
+skew in shift passes; clock-pin slew is 294 ps at typical on 8 pins; 103
+pins are over the slew limit and 58 over the capacitance limit at the slow
+corner (worst ``u_tracks/dout[28]`` at 496 fF).
+
 Not run
 -------
 
-Detailed routing, the ECO, the GDS and a sign-off run of this flow are not
-in this record.
+The ECO, the GDS and a whole sign-off run of this flow are not in this
+record.

@@ -116,3 +116,21 @@ tree, clocks are ideal and parasitics are estimated from placement.
      - 0
      - not run
      - n/a
+   * - ``grt-03``
+     - 04e3337
+     - detailed route, extracted, before the ECO
+     - -0.349
+     - -2.16
+     - -0.073
+     - 0
+     - 0 router, 0 antenna
+     - n/a
+   * - ``clean-01``
+     - 1eb7280
+     - make signoff from a clean checkout: GDS, whole sign-off run
+     - -5.025
+     - -87.7
+     - -0.097
+     - 0
+     - 0
+     - 1.094 with fill excluded

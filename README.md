@@ -9,56 +9,71 @@ propagation modes per link with their band edges and maximum usable frequency.
 Configuration and readout go over SPI. The chip is one flat level with nine
 SRAM macros and a 64-pad ring.
 
-![Routed layout](runs/figures/route-01.png)
+![Routed layout](runs/figures/clean-01.png)
 
-The picture is the final layout of run `route-01` (see runs/), with the
+The picture is the final layout of run `clean-01` (see runs/), with the
 TopMetal straps hidden: macro rows in the bands of the plan, flush with the
 west and east core edges, seal ring and fill.
 
 ## Status
 
-The design is **not signed off**. The flow runs from RTL to a sealed and
-filled GDS, and a whole `signoff run` has been made on it (run `route-01`,
-flow of commit c0e4810). It ends SIGNOFF FAIL with 20 checks passed: setup misses
-by 2.65 ns on long nets between the logic bands, and the slew, clock, density
-and RTL-match checks fail.
-Commit 8056cd0 lists the crossings and lockup latches that the run found
-unlisted. The RTL is not frozen. Bench figures come from commit eff30e8.
+The design is **not signed off**. `make signoff` has been run from a clean
+checkout of commit 1eb7280 with an empty HOME (run `clean-01`): every stage
+to the sealed and filled GDS, the whole `signoff run` with `--record`
+(which writes runs/signoff.csv) and the own checks. It ends SIGNOFF FAIL with 22 checks
+passed. Six fail on pending rows (mutants, rtl, routing, slack, clocks,
+electrical), and drc and record failed only because their pending rows had
+nothing left to cover: density is clean on the own metal fill and the run
+was recorded. Those two rows are removed since. The RTL is not frozen.
+The table's figures come from `clean-01` (commit 1eb7280) unless stated.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup, slow corner, func | no negative slack | -2.651 ns, 61 of 16,717 endpoints, TNS -35.1 ns | `route-01` |
-| Hold, every mode and corner | no negative slack | -0.062 ns (shift), -0.057 ns (func) | `route-01` |
-| Recovery | no negative slack | -0.266 ns on the chip reset tree | `route-01` |
-| Slew, capacitance, fanout | Liberty's limits | 212 slew and 64 capacitance misses, one clock buffer at fanout 16 | `route-01` |
-| Clock-pin slew at typical | 150 ps | 659 ps on 20 pins | `route-01` |
-| Global-route overflow | 0 | 0 | `route-01` |
-| Router and antenna violations | 0 | 0 and 0 | `route-01` |
-| DRC | no violation | 19 density items (Metal2 global, Metal2 to Metal5 windows), other decks clean | `route-01` |
-| LVS | clean | 24 of 24 items pass | `route-01` |
-| Equivalence, final to synthesized netlist | proved | passes | `route-01` |
-| Final netlist against the RTL | proved | 760 of 7,468 registers unmatched, one reported different | `route-01` |
-| Bench on the synthesized and final netlists | passes | passes from four starts | `route-01` |
-| Power on the workload | reported | 42.4 mW | `route-01` |
-| Static IR drop | at most 3% per rail | passes on VDD and VSS | `route-01` |
-| DC current density | technology LEF limits | worst 31.2% of the limit | `make current_density` on `route-01` |
-| SRAM-path setup slack | at least 0.4 ns | 0.193 ns at `u_accum1` A_DOUT[8] | `make sram_slack` on `route-01` |
-| Hold buffers | under 8% of cell area | 4.17% | `route-01` |
-| Utilisation | 56% in a square core | 56.05%, core 1,861.44 x 1,859.76 um, die 2,630 um | `route-01` |
-| Scan shift | every chain shifts | 4 chains of 1,880 to 1,881 flops, every bit out as shifted in | `make scan_shift` on `route-01` |
-| Throughput | at most 2.0 cycles per sample, no drops | 2.0, 0 dropped | bench `test=workload` |
-| FFT, nine passes | under 2,600 cycles | 2,360 | bench `test=sweep` |
-| BIST, nine macros | under 20,000 cycles | 10,248 | bench `test=bist` |
-| Coverage | 90% of lines and branches | 99.3% of lines, 98.0% of branches | `route-01` |
-| Mutants caught | 85% of 30, 70% of 20 in control logic | 21 of 30 (70%); control draw 15 of 20 passes | eff30e8 |
+| Setup, slow corner, func and bist | no negative slack | -5.025 ns, 199 of 16,776 endpoints, TNS -87.7 ns | `clean-01` |
+| Hold, every mode and corner | no negative slack | -0.097 ns (shift, fast), -0.006 ns (func) | `clean-01` |
+| Recovery | no negative slack | met | `clean-01` |
+| Slew, capacitance, fanout | Liberty's limits | 91 slew and 75 capacitance misses, one clock buffer at fanout 16 | `clean-01` |
+| Clock-pin slew at typical | 150 ps | 272 ps on 11 pins | `clean-01` |
+| Port skew in shift | 1.2 ns | 1.345 ns at the ADC capture registers | `clean-01` |
+| Global-route overflow | 0 | 0 | `clean-01` |
+| Router and antenna violations | 0 | 0 and 0 | `clean-01` |
+| DRC | no violation | 0 (863 rules and density) | `clean-01` |
+| LVS | clean | 24 of 24 items pass | `clean-01` |
+| Equivalence, final to synthesized netlist | proved | passes | `clean-01` |
+| Final netlist against the RTL | proved | 2,936 of 7,711 registers differ (merged in synthesis) | `clean-01` |
+| Bench on the synthesized and final netlists | passes | passes from four starts | `clean-01` |
+| Power on the workload | reported | 39.7 mW | `clean-01` |
+| Static IR drop | at most 3% per rail | 0.37% VDD, 0.35% VSS | `clean-01` |
+| DC current density | technology LEF limits | worst 46.4% of the limit | `make current_density` in `clean-01` |
+| SRAM-path setup slack | at least 0.4 ns | 1.048 ns at `u_history1` A_DOUT[57] | `make sram_slack` in `clean-01` |
+| Hold buffers | under 8% of cell area | 3.63% | `clean-01` |
+| Utilisation | 56% in a square core | 56.00%, core 1,871.52 x 1,871.10 um, die 2,640 um | `clean-01` |
+| Scan shift | every chain shifts | 4 chains of 1,890 to 1,891 flops, every bit out as shifted in | `make scan_shift` in `clean-01` |
+| Throughput | at most 2.0 cycles per sample, no drops | 2.0, 0 dropped | `clean-01` bench |
+| FFT, nine passes | under 2,600 cycles | 2,360 | `clean-01` bench |
+| BIST, nine macros | under 20,000 cycles | 10,248 | `clean-01` bench |
+| Coverage | 90% of lines and branches | 99.3% of lines, 98.0% of branches | `clean-01` |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | 21 of 30 (70%); control draw 80% passes | `clean-01` |
 
-Two changes followed route-01 and have not been through a whole sign-off run
-yet. Commit 530cc2b registers the lane host bus and holds every unit in its
-band during placement: at global route after repair, run `grt-02` reads
-WNS -0.079 ns and hold -0.031 ns, against -1.012 ns and -0.261 ns for the
-flow of route-01, and -1.495 ns once routed and extracted, against
--2.498 ns at the same point of route-01. The project's own metal fill (`flow/metal_fill.py`, run
-`fill-01`) clears the 19 density items on route-01's GDS.
+The worst setup paths of `clean-01` leave one test compare register that
+synthesis had merged from the nine SRAM wrappers, through small fanout
+buffers that the routed ECO added. Four changes followed and have not been
+through a whole sign-off run yet:
+
+- commit 774c60e keeps equal registers apart and state encodings as
+  written in synthesis; `signoff run --only rtl` passes on that netlist's
+  floorplan database;
+- commit 04e3337 scales every estimate's wire capacitance to extraction,
+  repairs slew with margins and balances the shift clock branches; routed
+  and extracted before its ECO, run `grt-03` reads WNS -0.349 ns
+  (15 endpoints, TNS -2.16 ns) and hold -0.073 ns, against -1.495 ns and
+  -0.198 ns for the flow of `clean-01`, and `signoff run --only slack` on
+  that database gives the same figures;
+- commit 02adcbc leaves slew repair out of the routed ECO;
+- commits a81d321 and f9d19f1 split clock nets whose far registers see a
+  slow edge and route the tree on Metal4 and Metal5; at global route the
+  tree's skew falls from 1.376 to 0.917 ns and the worst hold miss from
+  0.73 to 0.14 ns (run `cts-02`), not yet routed in detail.
 
 Every miss stands in signoff/pending with its figure. The routing check
 counts the signal ports, which a pad ring puts on the TopMetal2 bond pads,
@@ -78,8 +93,9 @@ writes the bench cases in tests/cases/.
 
 `make signoff` runs every stage to the GDS (clock tree, shift-mode hold
 repair, global and detailed routing, the timing ECO, fill, seal ring), then
-the whole `signoff run` and the project's own checks (`make checks`). It takes
-four to five hours on 8 threads. `make picture` draws the final layout.
+the whole `signoff run` with `--record` and the project's own checks
+(`make checks`). From a clean checkout it took 4 h 38 min on 8 threads
+(run `clean-01`). `make picture` draws the final layout.
 
 Tools that the project needs, all found on the PATH: `signoff` (the sign-off
 command, version 1.6), OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`),
