@@ -1,5 +1,5 @@
-grt-03: registers kept apart, estimates scaled to extraction, judged at global route
-===================================================================================
+grt-03: registers kept apart, estimates scaled to extraction, to the GDS
+=======================================================================
 
 Run grt-02 read -0.079 ns at global route after repair and -1.495 ns once
 routed and extracted. Its worst routed paths were read before this run
@@ -116,8 +116,58 @@ skew in shift passes; clock-pin slew is 294 ps at typical on 8 pins; 103
 pins are over the slew limit and 58 over the capacitance limit at the slow
 corner (worst ``u_tracks/dout[28]`` at 496 fF).
 
+ECO and GDS
+-----------
+
+The routed database then went through the ECO of commit 02adcbc (setup by
+sizing and buffering, then hold, no slew repair; 129 cells added or
+resized, 338 nets routed again, no router or antenna violation), the final
+stage and the GDS with seal ring and fill. Hold buffers take 4.81% of the
+cell area. ``signoff run --only slack,clocks,electrical`` on the final
+database (run eco-03):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - eco-03
+     - clean-01
+   * - setup, func and bist, slow corner (ns)
+     - -0.071, 2 of 17,302 endpoints, TNS -0.078
+     - -5.025, 199 endpoints, TNS -87.7
+   * - hold, func, every corner
+     - met
+     - -0.006 ns
+   * - hold, shift, fast corner (ns)
+     - -0.066, 4 endpoints
+     - -0.097
+   * - recovery
+     - met
+     - met
+   * - port skew in shift
+     - passes
+     - 1.345 ns
+   * - clock-pin slew at typical (limit 150 ps)
+     - 294 ps on 8 pins
+     - 272 ps on 11 pins
+   * - slew / capacitance misses, slow corner
+     - 80 / 55
+     - 91 / 75
+
+The two setup misses run from the detector's ``close_link[1]`` to its
+accumulator input (``acc_din[7]``); the shift hold misses include the ADC
+FIFO's overflow toggle into its synchroniser, a crossing in the functional
+modes that shift times on clk. The worst capacitance miss is
+``u_tracks/dout[28]`` (496 fF), an SRAM wrapper's read register driving the
+detector across the core.
+
+.. image:: figures/grt-03.png
+   :width: 600
+
+The picture is this run's final GDS, TopMetal straps hidden.
+
 Not run
 -------
 
-The ECO, the GDS and a whole sign-off run of this flow are not in this
-record.
+A whole sign-off run of this database (DRC, LVS, rtl and the rest) was not
+made, and the tree of commits a81d321 and f9d19f1 was not routed in detail.

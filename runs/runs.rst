@@ -134,3 +134,12 @@ tree, clocks are ideal and parasitics are estimated from placement.
      - 0
      - 0
      - 1.094 with fill excluded
+   * - ``eco-03``
+     - 04e3337 with the ECO of 02adcbc
+     - GDS; signoff run --only slack,clocks,electrical
+     - -0.071
+     - -0.078
+     - -0.066
+     - 0
+     - 0 router, 0 antenna; DRC not run
+     - 1.143 with fill excluded

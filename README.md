@@ -69,7 +69,12 @@ through a whole sign-off run yet:
   (15 endpoints, TNS -2.16 ns) and hold -0.073 ns, against -1.495 ns and
   -0.198 ns for the flow of `clean-01`, and `signoff run --only slack` on
   that database gives the same figures;
-- commit 02adcbc leaves slew repair out of the routed ECO;
+- commit 02adcbc leaves slew repair out of the routed ECO; after that ECO
+  and the GDS, `signoff run --only slack,clocks,electrical` reads setup
+  -0.071 ns on 2 endpoints, functional hold met, shift hold -0.066 ns at
+  the fast corner, port skew met, clock-pin slew 294 ps on 8 pins and 80
+  slew and 55 capacitance misses (run `eco-03`; DRC, LVS and the other
+  checks not run on it);
 - commits a81d321 and f9d19f1 split clock nets whose far registers see a
   slow edge and route the tree on Metal4 and Metal5; at global route the
   tree's skew falls from 1.376 to 0.917 ns and the worst hold miss from
