@@ -36,6 +36,19 @@ proc below { iterm } {
   return [list {} {}]
 }
 
+# Give the register clock pins below a net, through clock gates
+proc registers_below { net } {
+  set registers {}
+  foreach load [net_loads $net] {
+    lassign [below $load] more gates
+    lappend registers {*}$more
+    foreach gate $gates {
+      lappend registers {*}[registers_below [[$gate findITerm GCLK] getNet]]
+    }
+  }
+  return $registers
+}
+
 # Plan the delays below a net and give the latency that it settles at
 proc plan_delays { net } {
   global planned

@@ -68,14 +68,16 @@ proc set_corner_rc { } {
 # Clock nets route on CLOCK_LAYERS, and their estimates take those layers'
 # values, when it is set
 proc set_routing_options { } {
-  if { [info exists ::env(CLOCK_LAYERS)] && $::env(CLOCK_LAYERS) ne "" } {
-    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-      -clock [join $::env(CLOCK_LAYERS) -]
+  set layers [list -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)]
+  set clock_layers [expr {[info exists ::env(CLOCK_LAYERS)] ? $::env(CLOCK_LAYERS) : ""}]
+  if { $clock_layers ne "" } {
+    lappend layers -clock [join $clock_layers -]
+  }
+  set_routing_layers {*}$layers
+  if { $clock_layers ne "" } {
     foreach corner [dict keys $::corner_wire_scale] {
-      set_wire_rc -clock -layers $::env(CLOCK_LAYERS) -corner $corner
+      set_wire_rc -clock -layers $clock_layers -corner $corner
     }
-  } else {
-    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
   }
   # Metal2 carries most pin access and the SRAM pins, so it gets the largest
   # share held back. This took under half the router time of a flat setting.
@@ -109,6 +111,28 @@ proc rise_arrivals { pin } {
     dict set arrivals $corner [expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2.0}]
   }
   return $arrivals
+}
+
+# Give the mean slow-corner arrival of clock pins
+proc mean_arrival { pins } {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [dict get [rise_arrivals $pin] slow]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# Give the register clock pins that count as clock sinks
+# Clock gates pass the clock on and are no sinks, and the SRAMs are clocked
+# apart.
+proc register_clock_sinks { } {
+  set sinks {}
+  foreach pin [all_registers -clock_pins] {
+    set cell [get_property [get_cells -of_objects $pin] ref_name]
+    if { [string match *lgcp* $cell] || [string match RM_IHPSG13_* $cell] } continue
+    lappend sinks $pin
+  }
+  return $sinks
 }
 
 # Give the timing pin of a database pin

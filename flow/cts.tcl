@@ -139,10 +139,11 @@ proc split_loads { inst groups suffix } {
   }
   return $added
 }
+source $::env(CARACARA_ROOT)/flow/clock_balance.tcl
 proc clock_tree_buffers { } {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if { [[$inst getMaster] getName] ni {sg13g2_buf_4 sg13g2_buf_8} } continue
+    if { ![tree_buffer $inst] } continue
     set net [[$inst findITerm X] getNet]
     if { $net ne "NULL" && [$net getSigType] eq "CLOCK" } {
       lappend found $inst
@@ -210,7 +211,6 @@ for { set round 0 } { $round < 2 } { incr round } {
 # 0.12 ns take up the rest once the coarse cells are legalised.
 set clock_root [[[$block findInst u_pad_clk] findITerm p2c] getNet]
 
-source $::env(CARACARA_ROOT)/flow/clock_balance.tcl
 set inserted 0
 foreach {delay_cell delay_step rounding} {sg13g2_dlygate4sd3_1 0.65e-9 floor sg13g2_buf_4 0.12e-9 round} {
   lassign [balance_clock $clock_root $delay_cell $delay_step $rounding clock_delay] latest added
@@ -242,11 +242,11 @@ dict for {macro pins} $sram_clocks {
 
   # Find the nearest register of the wrapper and the mean arrival of all
   set nearest ""
-  set arrivals {}
+  set wrapper_pins {}
   foreach pin $registers {
     if { ![string match $wrapper/* [get_full_name $pin]] } continue
     set iterm [sta::sta_to_db_pin $pin]
-    lappend arrivals [dict get [rise_arrivals $pin] slow]
+    lappend wrapper_pins $pin
     lassign [[$iterm getInst] getLocation] x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if { $nearest eq "" || $distance < $nearest_distance } {
@@ -254,7 +254,7 @@ dict for {macro pins} $sram_clocks {
       set nearest_distance $distance
     }
   }
-  set reference [expr {[::tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set reference [mean_arrival $wrapper_pins]
   set target [expr {$reference - $sram_lead - $buffer_delay}]
 
   # Walk up the tree from that register

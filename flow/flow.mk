@@ -87,7 +87,7 @@ $(FLOW_BUILD)/6_2_cts.odb: $(FLOW_BUILD)/5_place.odb $(CARACARA_ROOT)/flow/cts.t
 	@$(OPENROAD) -log $(FLOW_BUILD)/6_2_cts.log $(CARACARA_ROOT)/flow/cts.tcl
 
 $(FLOW_BUILD)/6_3_shift.odb: $(FLOW_BUILD)/6_2_cts.odb $(CARACARA_ROOT)/flow/shift_hold.tcl \
-                             $(CARACARA_ROOT)/constraints/shift.sdc
+                             $(CARACARA_ROOT)/flow/clock_balance.tcl $(CARACARA_ROOT)/constraints/shift.sdc
 	@echo Running 6_shift
 	@$(OPENROAD) -log $(FLOW_BUILD)/6_3_shift.log $(CARACARA_ROOT)/flow/shift_hold.tcl
 

@@ -21,24 +21,6 @@ estimate_parasitics -placement
 # the branch's mean arrival to the mean of the other clk registers; the
 # functional modes select the other mux input and are not changed.
 source $::env(CARACARA_ROOT)/flow/clock_balance.tcl
-proc mean_arrival { pins } {
-  set sum 0.0
-  foreach pin $pins {
-    set sum [expr {$sum + [dict get [rise_arrivals $pin] slow]}]
-  }
-  return [expr {$sum / [llength $pins]}]
-}
-proc registers_below { net } {
-  set registers {}
-  foreach load [net_loads $net] {
-    lassign [below $load] more gates
-    lappend registers {*}$more
-    foreach gate $gates {
-      lappend registers {*}[registers_below [[$gate findITerm GCLK] getNet]]
-    }
-  }
-  return $registers
-}
 set muxes {u_core/u_adc_clk_mux/u_mux u_core/u_spi_clk_mux/u_mux}
 set branch_pins [dict create]
 set in_branch [dict create]
@@ -51,9 +33,7 @@ foreach mux $muxes {
   foreach pin $pins { dict set in_branch [get_full_name $pin] 1 }
 }
 set other_pins {}
-foreach pin [all_registers -clock_pins] {
-  set cell [get_property [get_cells -of_objects $pin] ref_name]
-  if { [string match *lgcp* $cell] || [string match RM_IHPSG13_* $cell] } continue
+foreach pin [register_clock_sinks] {
   if { ![dict exists $in_branch [get_full_name $pin]] } {
     lappend other_pins $pin
   }

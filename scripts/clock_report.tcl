@@ -4,9 +4,7 @@
 # Clock gates pass the clock on and are no sinks, and the SRAMs are
 # reported on their own below.
 set sinks [dict create]
-foreach pin [all_registers -clock_pins] {
-  set cell [get_property [get_cells -of_objects $pin] ref_name]
-  if { [string match *lgcp* $cell] || [string match RM_IHPSG13_* $cell] } continue
+foreach pin [register_clock_sinks] {
   foreach clock [get_property $pin clocks] {
     dict lappend sinks [get_property $clock full_name] $pin
   }
