@@ -55,7 +55,34 @@ and 0.79 ns, and the worst hold miss that global routing shows falls from
 0.73 to 0.14 ns. Commit a81d321's slew split added 96 tree buffers in ``c``.
 The setting is now the flow's default (``CLOCK_LAYERS``).
 
+Trunk buffer distance
+---------------------
+
+Before these variants, the distance between trunk buffers was judged at the
+tree stage alone, from grt-02's placement (commit 530cc2b) with the tree
+stage of commit 04e3337 before its fanout split, at 150 um (``a``, the flow's
+setting) and 300 um (``b``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - After the tree and repair, estimated
+     - a (150 um)
+     - b (300 um)
+   * - ``clk`` mean arrival / skew, slow corner (ns)
+     - 4.762 / 0.696
+     - 4.480 / 0.802
+   * - WNS / worst hold (ns)
+     - -0.233 / 0.029
+     - -0.240 / 0.043
+   * - hold buffers, share of cell area
+     - 2.64%
+     - 2.38%
+
+The longer distance saves 0.28 ns of insertion delay but adds 0.11 ns of
+skew and gives no setup, so the flow keeps 150 um (``CTS_BUF_DISTANCE``).
+
 Not run
 -------
 
-Neither variant was repaired or routed in detail.
+No variant was routed in detail, and ``c`` and ``d`` were not repaired.
