@@ -34,15 +34,18 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3
 name = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
-# SRAM macros
+# SRAM macros, simulated by the kit's behavioural cores inside tb/sram_models.sv
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tb/sram_models.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = ["tb/sram_models.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+model = ["tb/sram_models.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
 
 # Scan is stitched after placement
 [[inserted]]
