@@ -72,7 +72,8 @@
       "+test=resets",
       "+test=overrun",
       "+test=fe",
-      "+test=strong"
+      "+test=strong",
+      "+test=bist_fault +sram_fault"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1483,6 +1483,50 @@ module caracara_tb;
         check_march_contents("bist: after the second run");
     endtask
 
+    // With +sram_fault every macro model reads bit 21 of row 37 as 1, on
+    // port B alone for the two-port banks, so that only the march's second
+    // background can find their fault.
+    task automatic test_bist_fault();
+        string       macro_names [0:8];
+        logic [31:0] value;
+
+        macro_names = '{"u_samples0", "u_samples1", "u_fft0", "u_fft1", "u_accum0", "u_accum1", "u_history0",
+                        "u_history1", "u_tracks"};
+        power_on_reset();
+        expect_true("bist_fault: the run needs +sram_fault", $test$plusargs("sram_fault") != 0);
+
+        // start right after a strip history read
+        reg_write(REG_IRQ_ENABLE, 32'h100);
+        reg_read(HISTORY_BASE + 16'h0400, value);
+        $display("[%0.1f ns] bist_fault: start with a stuck bit in every macro", $realtime);
+        reg_write(REG_BIST_CONTROL, 32'h1);
+        check_status_bit(BIST_BUSY, 1'b1, "bist_fault: STATUS.BIST_BUSY while running");
+        for (int count = 0; count < 300 && bist_done !== 1'b1; count++) begin
+            wait_cycles(100);
+        end
+        expect_true("bist_fault: bist_done did not rise within 30,000 cycles of the start", bist_done === 1'b1);
+        $display("[%0.1f ns] bist_fault: done", $realtime);
+
+        // expect every fail bit
+        wait_cycles(8);
+        expect_true("bist_fault: bist_fail is low", bist_fail === 1'b1);
+        expect_true("bist_fault: irq did not follow IRQ_STATUS.BIST_DONE", irq === 1'b1);
+        reg_read(REG_BIST_STATUS, value);
+        expect_bits("bist_fault: BIST_STATUS.DONE and FAIL", value, 32'h3, 32'h3);
+        for (int index = 0; index < 9; index++) begin
+            expect_bits($sformatf("bist_fault: BIST_STATUS fail bit of %s", macro_names[index]), value,
+                        32'h1 << (2 + index), 32'h1 << (2 + index));
+        end
+        expect_bits("bist_fault: BIST_STATUS reserved bits", value, 32'h0, 32'hFFFF_F800);
+        check_status_bit(BIST_BUSY, 1'b0, "bist_fault: STATUS.BIST_BUSY after the run");
+
+        // clear the result with a chip reset
+        chip_reset(200.0);
+        expect_true("bist_fault: bist_done or bist_fail after the chip reset", bist_done === 1'b0 && bist_fail === 1'b0);
+        wait_after_reset();
+        check_register(REG_BIST_STATUS, 32'h0, 32'hFFFF_FFFF, "bist_fault: BIST_STATUS after the chip reset");
+    endtask
+
     // Register access over SPI, with no ADC samples flowing
     task automatic test_spi();
         logic [15:0] writable [0:13];
@@ -2141,6 +2185,7 @@ module caracara_tb;
             "workload": test_workload();
             "sweep": test_sweep();
             "bist": test_bist();
+            "bist_fault": test_bist_fault();
             "spi": test_spi();
             "host": test_host();
             "resets": test_resets();
