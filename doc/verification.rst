@@ -72,6 +72,18 @@ This is the proof behind their three-cycle timing paths. A chip reset counts
 as a long hold of the reset value. A watchdog ends a run that stops making
 progress with ``BENCH FAIL``.
 
+The SRAM macros are simulated by the models in ``tb/sram_models.sv``, named in
+their ``[[macro]]`` entries together with the kit's behavioural cores
+(``SRAM_1P_behavioral_bm_bist`` and ``SRAM_2P_behavioral_bm_bist``), which
+they wrap without changing a read or a write. Each model raises ``$error``
+when a functional or BIST memory enable is high at the clock edge before or
+after a change of its BIST enable, because the macro datasheet allows no
+access in those cycles. With ``+sram_fault`` every model reads bit 21 of row
+37 as 1. The two-port models put the fault on the read data of port B, which
+only the march's second background reads. Without the plusarg the models
+behave exactly as the kit's, so the other runs and the gate-level simulation
+see the kit's memories.
+
 Runs
 ----
 
@@ -108,6 +120,13 @@ Runs
        and the read gives zero or the pattern. Prints
        ``bist_cycles``, from the end of the start frame to ``bist_done``
      - requirement 3, exit criterion 2, R7
+   * - ``+test=bist_fault +sram_fault``
+     - A full run with a stuck read bit in every macro, started right after a
+       strip history read. ``BIST_STATUS`` must show ``DONE``, ``FAIL`` and
+       the fail bit of each of the nine macros, and ``bist_fail`` and ``irq``
+       must be high. A chip reset then clears ``bist_done``, ``bist_fail``
+       and ``BIST_STATUS``
+     - requirement 3, *Caracara-CSR specification*, section Memory test
    * - ``+test=spi``
      - Reset values of every register, reads of unmapped addresses and of the
        lane-block gaps, five rounds of back-to-back single-word writes to every
@@ -177,8 +196,8 @@ run by its own script.
 Coverage
 --------
 
-The sign-off coverage check over the nine runs reaches 99.3% of the RTL's
-lines (2,015 of 2,029) and 98.0% of its branches (991 of 1,011), against 90%
+The sign-off coverage check over the ten runs reaches 99.6% of the RTL's
+lines (2,030 of 2,038) and 98.3% of its branches (996 of 1,013), against 90%
 for each. The branches that no run reaches are listed below. Two of them can
 be reached, but only by runs that are far too long for the testbench.
 
@@ -224,9 +243,6 @@ be reached, but only by runs that are far too long for the testbench.
        branches)
      - the loader reads one address a cycle, so samples 510 and 511 of a
        frame never wait two sample periods
-   * - ``sram_sp512x64``, ``sram_dp256x32``, ``sram_sp64x64``
-     - fail bit set
-     - a healthy macro never mismatches
    * - ``tracker``
      - ``HITS`` at 511
      - needs 511 strips of one mode, over 8 million cycles
@@ -234,13 +250,16 @@ be reached, but only by runs that are far too long for the testbench.
 Mutants
 -------
 
-The sign-off mutant check catches 21 of the 30 mutants of its general draw
-(70%, against 85%) and 15 of the 20 in control logic (75%, against 70%). The
-strong run catches the squarer mutant that the other cases never reach. Every
-remaining survivor changes nothing at the pins, shows only with a faulty
-macro or an input outside the specification, or changes a detail that the
-specification leaves open, as listed below. The general draw therefore stays
-open.
+The sign-off mutant check catches 26 of the 30 mutants of its general draw
+(87%, against 85%) and 16 of the 20 in control logic (80%, against 70%). The
+strong run catches the squarer mutant that the other cases never reach. The
+``bist_fault`` run catches the BIST wrapper mutants that only a faulty macro
+shows, and the models' idle check catches a memory enable left high at a BIST
+enable change, from port A of ``u_fft1`` or from the host history read after
+its slot. Every remaining survivor changes nothing at the pins, shows only
+with an input outside the specification or a fault that the specified march
+cannot find, or changes a detail that the specification leaves open, as
+listed below.
 
 .. list-table::
    :header-rows: 1
@@ -249,29 +268,12 @@ open.
      - Mutant
      - Why no run catches it
    * - general
-     - ``reg_file``, the ``SLOT`` match of the history enable stuck at 1
-     - extra history reads at address 0 around a host read, whose data
-       nothing takes
-   * - general
-     - ``caracara_core``, the port A enable of ``u_fft1`` stuck at 1
-     - extra reads of ``u_fft1``, whose data no pipeline takes, because the
-       detector takes data in flight during a host slot from its skid
-       register
-   * - general
-     - ``sram_dp256x32``, the port B range of ``u_fft1`` inverted
-     - the second background then skips ``u_fft1``, whose contents the
-       loader overwrites before any read
-   * - general
      - ``sram_dp256x32``, the checkerboard of ``u_fft1`` forced on even words
-     - the first background is then written and expected alike, and the
-       second leaves the same contents
-   * - general
-     - ``sram_sp64x64``, the read range inverted
-     - the march then reads nothing, which only a faulty macro shows, and the
-       clear pass overwrites the table
-   * - general
-     - ``sram_sp512x64``, the compare stage of ``u_history1`` stuck at 0
-     - only a faulty macro sets a fail bit
+     - the first background then writes and expects the checkerboard on the
+       even rows of port A, which a healthy macro and a stuck bit pass and
+       fail alike. Only a fault that depends on the neighbouring bits of a
+       port A word tells the two apart, and March C- is not meant to find
+       such faults
    * - general
      - ``adc_capture``, ``word_valid`` stuck at 1
      - one more sample is written at the first ``adc_clk`` edge after the
@@ -286,24 +288,22 @@ open.
      - ``dechirp_lane`` of lane 2, bit 9 of ``in_data_q`` inverted
      - equivalent, because the register feeds the inverted bit back while it
        holds and the mixer takes it exactly one hold later, so the two
-       inversions cancel
+       inversions cancel. The host run reads every result of lane 2 with the
+       mutant in place and finds no difference
    * - control
      - ``adc_fifo``, a write into a full FIFO not blocked
      - the FIFO fills only if ``adc_clk`` runs faster than half of ``clk``
+   * - control
+     - ``dechirp_lane`` of lane 0, ``host_we`` without reset
+     - ``clk`` runs through every chip reset, so the register takes the
+       cleared write enable at the first edge, while the registers that it
+       writes are still held in reset
    * - control
      - ``fft_loader``, ``load_addr`` without reset
      - the writer uses it only during a copy, which loads it first
    * - control
      - ``adc_capture``, ``word_valid`` without reset
      - as for ``word_valid`` stuck at 1
-   * - control
-     - ``sample_writer``, the tail of a pending queue never loaded
-     - the tail holds a sample only while a lane waits between one and two
-       sample periods for its buffer, and the service time of a frame moves
-       that window by more than its width
-   * - control
-     - ``tracker``, ``clear_request`` left out of ``close_ready``
-     - the request comes only at the end of BIST, while the detector is idle
 
 Running
 -------

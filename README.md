@@ -52,8 +52,8 @@ The table's figures come from `clean-01` (commit 1eb7280) unless stated.
 | Throughput | at most 2.0 cycles per sample, no drops | 2.0, 0 dropped | `clean-01` bench |
 | FFT, nine passes | under 2,600 cycles | 2,360 | `clean-01` bench |
 | BIST, nine macros | under 20,000 cycles | 10,248 | `clean-01` bench |
-| Coverage | 90% of lines and branches | 99.3% of lines, 98.0% of branches | `clean-01` |
-| Mutants caught | 85% of 30, 70% of 20 in control logic | 21 of 30 (70%); control draw 80% passes | `clean-01` |
+| Coverage | 90% of lines and branches | 99.6% of lines, 98.3% of branches | coverage check at commit ab441bd |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | 26 of 30 (87%), 16 of 20 in control logic (80%) | mutants check at commit ab441bd |
 
 The worst setup paths of `clean-01` leave one test compare register that
 synthesis had merged from the nine SRAM wrappers, through small fanout
