@@ -1483,8 +1483,8 @@ module caracara_tb;
         check_march_contents("bist: after the second run");
     endtask
 
-    // With +sram_fault every macro model reads bit 21 of row 37 as 1, on
-    // port B alone for the two-port banks, so that only the march's second
+    // With +sram_fault every macro model has a stuck read bit, on port B
+    // alone for the two-port banks, so that only the march's second
     // background can find their fault.
     task automatic test_bist_fault();
         string       macro_names [0:8];
