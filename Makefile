@@ -3,7 +3,7 @@
 SIGNOFF_JOBS ?= 8
 SIGNOFF_CONFIG = signoff/caracara.toml
 
-.PHONY: all ci bench mutants early signoff signoff-run views lock help
+.PHONY: all ci bench coverage mutants early signoff signoff-run views lock help
 
 all: place
 
@@ -16,6 +16,7 @@ help:
 	@echo "make bench        signoff lock, design and bench checks"
 	@echo "make place        synthesis, floorplan, scan, grid and global placement"
 	@echo "make early        signoff --early on the placed database"
+	@echo "make coverage     signoff coverage of the RTL by the bench"
 	@echo "make ci           what continuous integration runs"
 	@echo "make signoff      every stage to GDS, signoff run and the own checks"
 	@echo "make views        hand-off views from the final database"
@@ -27,13 +28,16 @@ lock:
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/bench
 
+coverage:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only coverage --out build/signoff/coverage
+
 mutants:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only mutants --out build/signoff/mutants
 
 early: $(FLOW_BUILD)/5_place.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(FLOW_BUILD)/5_place.odb --out build/signoff/early
 
-ci: bench mutants place early check_floorplan
+ci: bench coverage mutants place early check_floorplan
 
 # Whole sign-off: every stage to GDS, the sign-off command, then the own checks
 # Both parts always run, and the target fails if either fails
