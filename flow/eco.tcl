@@ -38,17 +38,110 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# Repair on the extracted parasitics
-# Setup is repaired with a small margin, then hold at both corners. Hold is
-# repaired last and may not give back setup. Slew and capacitance are not
-# repaired here: on extracted parasitics repair_design cannot rebuffer
+# Open the routed design for edits
+# repair_design is not run on extracted parasitics: it cannot rebuffer there
 # (RSZ-0075) and split fanout with the smallest buffers, which routed to
 # 0.52 pF at 3.2 ns of slew and took the worst setup path from -1.50 ns to
-# -5.03 ns (run clean-01). Slew is repaired before routing instead.
+# -5.03 ns (run clean-01). Nets over their limits get a buffer of their own
+# below instead.
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -setup_margin 0.05 -sequence "unbuffer,sizeup,swap,buffer"
+
+# Delay the inputs that miss hold in shift
+# The list comes from the shift constraints on these parasitics. One delay
+# cell is added ahead of each pin, the short one where the miss is small,
+# and only where the functional setup slack leaves room for the cell's slow
+# delay and the 0.4 ns that every SRAM path keeps.
+set shift_list $::env(FLOW_BUILD)/${eco_in}_shift_hold.txt
+set file [open $shift_list]
+set shift_lines [split [string trim [read $file]] "\n"]
+close $file
+set shift_delays 0
+foreach line $shift_lines {
+  if { ![regexp {^(\S+) (-?[0-9.]+)$} $line -> name slack] } {
+    error "$shift_list: unparsed line '$line'"
+  }
+  set pin [get_pins -quiet $name]
+  if { $pin eq "" } {
+    puts "Shift hold: $name is a port, left to the port budget"
+    continue
+  }
+  set needed [expr {0.05 - $slack}]
+  if { $needed <= 0.07 } {
+    set cell sg13g2_dlygate4sd1_1
+    set room 0.9
+  } else {
+    set cell sg13g2_dlygate4sd3_1
+    set room 1.3
+  }
+  set setup [get_property $pin slack_max]
+  if { $setup < $room } {
+    puts [format "Shift hold: %s needs %.3f ns, left with %.3f ns of setup" $name $needed $setup]
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  lassign [$iterm getAvgXY] ok x y
+  set cell_name hold_shift_$shift_delays
+  insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name $cell_name -net_name ${cell_name}_net \
+    -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+  incr shift_delays
+}
+puts "Shift hold delay cells: $shift_delays of [llength $shift_lines] pins"
+
+# Buffer the nets over their slew or capacitance limit at the driver
+# The routed nets that miss these limits run long or around the macros, so
+# the driver is given a buffer beside it that takes the whole net. The pads'
+# bond pins are left out, since their limits are below any board load.
+set violators $::env(FLOW_BUILD)/${eco_out}_drv_violators.rpt
+report_check_types -max_slew -max_capacitance -violators > $violators
+set file [open $violators]
+set drv_lines [split [read $file] "\n"]
+close $file
+set drv_nets [dict create]
+foreach line $drv_lines {
+  if { [regexp {^\s*$|^max (slew|capacitance)$|^Pin\s|^-+$} $line] } continue
+  if { ![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)$} $line -> name] } {
+    error "$violators: unparsed line '$line'"
+  }
+  if { [string match u_pad_*/pad $name] } continue
+  set net [[sta::sta_to_db_pin [get_pins $name]] getNet]
+  if { [$net getSigType] ne "SIGNAL" } continue
+  dict set drv_nets [$net getName] $net
+}
+set core [$block getCoreArea]
+set drv_buffers 0
+set drv_cells {}
+dict for {name net} $drv_nets {
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } { set driver $iterm }
+  }
+  if { $driver eq "" } {
+    error "no driver on net $name"
+  }
+  lassign [$driver getAvgXY] ok x y
+  set x [expr {min(max($x, [$core xMin]), [$core xMax]) / 1000.0}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax]) / 1000.0}]
+  set cell_name drv_buffer_$drv_buffers
+  lappend drv_cells [insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets $name] -buffer_name $cell_name \
+    -net_name ${cell_name}_net -location [list $x $y]]
+  incr drv_buffers
+}
+puts "Slew and capacitance buffers: $drv_buffers"
+
+# Repair setup, then hold
+# The new buffers are held apart from the repair, whose unbuffering would
+# take them out again. The setup margin covers the rerouted nets: with
+# 0.05 ns the repair ended at +0.061 ns on its estimate and sign-off read
+# -0.109 ns on the same path (run eco-04).
+if { $drv_buffers } {
+  set_dont_touch $drv_cells
+}
+repair_timing -setup -setup_margin 0.2 -sequence "unbuffer,sizeup,swap,buffer"
 repair_timing -hold -hold_margin 0.05
+if { $drv_buffers } {
+  unset_dont_touch $drv_cells
+}
 
 # Legalise only what the repair added or resized
 set fixed {}

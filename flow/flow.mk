@@ -114,8 +114,14 @@ $(FLOW_BUILD)/6_5_route_slow.spef: $(FLOW_BUILD)/6_5_route.odb $(CARACARA_ROOT)/
 	@echo Running 6_extract
 	$(call extract_corners,6_5_route)
 
+# Shift hold endpoints, read with the shift constraints for the ECO
+$(FLOW_BUILD)/6_5_route_shift_hold.txt: $(FLOW_BUILD)/6_5_route_slow.spef \
+                                        $(CARACARA_ROOT)/flow/shift_endpoints.tcl $(CARACARA_ROOT)/constraints/shift.sdc
+	@echo Running 6_shift_endpoints
+	@$(OPENROAD) -log $(FLOW_BUILD)/6_5_shift_endpoints.log $(CARACARA_ROOT)/flow/shift_endpoints.tcl
+
 $(FLOW_BUILD)/6_6_eco.odb: $(FLOW_BUILD)/6_5_route.odb $(FLOW_BUILD)/6_5_route_slow.spef \
-                           $(CARACARA_ROOT)/flow/eco.tcl
+                           $(FLOW_BUILD)/6_5_route_shift_hold.txt $(CARACARA_ROOT)/flow/eco.tcl
 	@echo Running 6_eco
 	@$(OPENROAD) -log $(FLOW_BUILD)/6_6_eco.log $(CARACARA_ROOT)/flow/eco.tcl
 
