@@ -129,6 +129,36 @@ dict for {name net} $drv_nets {
 }
 puts "Slew and capacitance buffers: $drv_buffers"
 
+# Buffer the register clock pins with a slow edge
+# Sign-off allows 150 ps of clock slew at the typical corner, about 0.2 ns
+# at the slow one (run eco-04: 8 pins from 166 to 294 ps at typical, 218 to
+# 379 ps at slow). Such registers hang far from their tree buffer, so each
+# tree net's slow pins get one buffer of their own at their centre.
+set slow_pins [dict create]
+foreach pin [all_registers -clock_pins] {
+  if { [get_property $pin slew_max_rise] > 0.2 } {
+    set iterm [sta::sta_to_db_pin $pin]
+    dict lappend slow_pins [[$iterm getNet] getName] $iterm
+  }
+}
+set clock_buffers 0
+dict for {name iterms} $slow_pins {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] ok x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set count [llength $iterms]
+  set cell_name clkbuf_eco_$clock_buffers
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [lmap iterm $iterms { sta_pin $iterm }] \
+    -buffer_name $cell_name -net_name ${cell_name}_net \
+    -location [list [expr {$sum_x / double($count) / 1000.0}] [expr {$sum_y / double($count) / 1000.0}]]
+  incr clock_buffers
+}
+puts "Clock buffers for slow register clock pins: $clock_buffers"
+
 # Repair setup, then hold
 # The new buffers are held apart from the repair, whose unbuffering would
 # take them out again. The setup margin covers the rerouted nets: with
