@@ -143,3 +143,12 @@ tree, clocks are ideal and parasitics are estimated from placement.
      - 0
      - 0 router, 0 antenna; DRC not run
      - 1.143 with fill excluded
+   * - ``eco-04``
+     - 04e3337 with the ECO of 7b7161d at 0.05 ns setup margin
+     - ECO database; signoff run --only slack,clocks,electrical
+     - -0.109
+     - -0.200
+     - 0.034
+     - 0
+     - 0 router, 0 antenna; DRC not run
+     - 1.144 with fill excluded
