@@ -484,8 +484,13 @@ area, over the core area, and is 56% in a square core. The macros cover
 which is 1.1436 mm2. With 0.60 mm2 of cells the core is
 sqrt(1.7436 / 0.56) = 1,765 um square. Each side of the die adds 70 um of bond
 pad, 70 um of seal-ring offset, 180 um of I/O cell and about 60 um for the core
-rings, so the die is about 2,525 um square. The outline is fixed at RTL freeze
-from the frozen netlist.
+rings, so the die is about 2,525 um square.
+
+The RTL is frozen, and the outline is fixed from the frozen netlist. Its
+0.830 mm2 of synthesised cells and the macros give a core of
+1,877.28 x 1,878.66 um at 55.96%, placed at (381.12, 378.00) um in a die of
+2,640 um square. The die is larger than the estimate because the
+netlist's cell area is 0.23 mm2 above the planned 0.60 mm2.
 
 The macros' signal pins lie on Metal2 along one long edge, and the macros block
 Metal1 to Metal4. Each two-macro row is placed flush with the west and east core
