@@ -64,9 +64,9 @@ reason = "GPS 1 PPS arrives with no relation to clk and is taken by a two-stage 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_adc_fifo.write_gray", "u_core.u_adc_fifo.write_binary[3]", "u_core.u_adc_fifo.read_gray", "u_core.u_adc_fifo.overflow_toggle", "u_core.u_spi_slave.req_toggle"]
+from = ["u_core.u_adc_fifo.write_gray", "u_core.u_adc_fifo.read_gray", "u_core.u_adc_fifo.overflow_toggle", "u_core.u_spi_slave.req_toggle"]
 modes = ["func", "bist"]
-reason = "Gray-coded FIFO pointers, the FIFO overflow toggle and the SPI request toggle; the top bit of the Gray write pointer equals that of the binary count, so synthesis keeps the binary register for both"
+reason = "Gray-coded FIFO pointers, the FIFO overflow toggle and the SPI request toggle"
 
 [[crossing]]
 scheme = "reset"
