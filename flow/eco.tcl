@@ -12,6 +12,13 @@ set block [ord::get_db_block]
 # 0.88, the spread of the kit's other extraction rules, as sign-off does.
 read_spef -corner slow $::env(FLOW_BUILD)/${eco_in}_slow.spef
 read_spef -corner fast $::env(FLOW_BUILD)/${eco_in}_fast.spef
+
+# Estimate the nets that the ECO changes from their placement
+# Without this a buffered net kept its extracted long wire on the driver and
+# the buffer's new net had almost none, so hold on a sped-up path read 0.91
+# ns where sign-off read -0.24 ns (run clean-02). Untouched nets keep their
+# extracted parasitics.
+est::set_parasitics_src placement
 source $::env(CARACARA_ROOT)/scripts/clock_report.tcl
 puts "Before the ECO"
 report_worst_slack -max -digits 3
@@ -91,8 +98,13 @@ puts "Shift hold delay cells: $shift_delays of [llength $shift_lines] pins"
 # Buffer the nets over their slew or capacitance limit at the driver
 # The routed nets that miss these limits run long or around the macros, so
 # the driver is given a buffer beside it that takes the whole net. The pads'
-# bond pins are left out, since their limits are below any board load.
+# bond pins and the nets of the ports are left out, since their limits are
+# below any board load. The nets are listed against 0.25 pF and 2.2 ns, below
+# Liberty's 0.3 pF and 2.5 ns, because sign-off's extraction read up to
+# 389 fF where the flow's read under 300 fF (run clean-02).
 set violators $::env(FLOW_BUILD)/${eco_out}_drv_violators.rpt
+set_max_capacitance 0.25 [current_design]
+set_max_transition 2.2 [current_design]
 report_check_types -max_slew -max_capacitance -violators > $violators
 set file [open $violators]
 set drv_lines [split [read $file] "\n"]
@@ -104,8 +116,10 @@ foreach line $drv_lines {
     error "$violators: unparsed line '$line'"
   }
   if { [string match u_pad_*/pad $name] } continue
-  set net [[sta::sta_to_db_pin [get_pins $name]] getNet]
-  if { [$net getSigType] ne "SIGNAL" } continue
+  set pin [get_pins -quiet $name]
+  if { $pin eq "" } continue
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  if { [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] } continue
   dict set drv_nets [$net getName] $net
 }
 set core [$block getCoreArea]
@@ -160,18 +174,19 @@ dict for {name iterms} $slow_pins {
 puts "Clock buffers for slow register clock pins: $clock_buffers"
 
 # Repair setup, then hold
-# The new buffers are held apart from the repair, whose unbuffering would
-# take them out again. The setup margin covers the rerouted nets: with
+# The new buffers are held apart from the setup repair, whose unbuffering
+# would take them out again, and freed for the hold repair, which buffers
+# their drivers' nets. The setup margin covers the rerouted nets: with
 # 0.05 ns the repair ended at +0.061 ns on its estimate and sign-off read
 # -0.109 ns on the same path (run eco-04).
 if { $drv_buffers } {
   set_dont_touch $drv_cells
 }
 repair_timing -setup -setup_margin 0.2 -sequence "unbuffer,sizeup,swap,buffer"
-repair_timing -hold -hold_margin 0.05
 if { $drv_buffers } {
   unset_dont_touch $drv_cells
 }
+repair_timing -hold -hold_margin 0.05
 
 # Legalise only what the repair added or resized
 set fixed {}
