@@ -152,3 +152,12 @@ tree, clocks are ideal and parasitics are estimated from placement.
      - 0
      - 0 router, 0 antenna; DRC not run
      - 1.144 with fill excluded
+   * - ``clean-02``
+     - ee025dc, ECO and sign-off at d7cd374 to fe083a8
+     - make signoff from a clean checkout: GDS, whole sign-off run
+     - -0.014
+     - -0.014
+     - -0.244
+     - 0
+     - 0
+     - 1.126 with fill excluded

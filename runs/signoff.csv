@@ -4,17 +4,17 @@ caracara,bench_cycles,491281
 caracara,bench_cycles_per_sample,2
 caracara,bench_dropped_samples,0
 caracara,bench_fft_cycles,2360
-caracara,cell_area_um2,1.09388e+06
-caracara,core_area_um2,3.5018e+06
+caracara,cell_area_um2,1.12551e+06
+caracara,core_area_um2,3.52677e+06
 caracara,die_area_um2,6.9696e+06
-caracara,excepted_endpoints,16410
+caracara,excepted_endpoints,16976
 caracara,exceptions,26
-caracara,hold_slack_ns,-0.09707
+caracara,hold_slack_ns,-0.244247
 caracara,max_delays_ns,48.474
 caracara,multicycles,5
 caracara,period_ns,8.474
-caracara,power_mw,39.742
-caracara,setup_slack_ns,-5.0253
-caracara,synth_cells,116188
-caracara,timed_endpoints,80818
-caracara,wire_length_um,4.9783e+06
+caracara,power_mw,41.6931
+caracara,setup_slack_ns,-0.014407
+caracara,synth_cells,117127
+caracara,timed_endpoints,83477
+caracara,wire_length_um,5.00941e+06
