@@ -150,10 +150,12 @@ Commit 6c55396 sets the parasitics source to placement after the SPEF is
 read, so that every net the ECO changes is estimated again while the
 others keep their extracted values. On this run's routed database the
 ECO's hold repair then finds 54 endpoints (9 before) and the probe path
-reads -0.45 ns, which the repair mends. Nets are listed for driver buffers
-against 0.25 pF and 2.2 ns (327 buffers here, 64 before), port nets are
-left out, and the driver buffers are freed before the hold repair, which
-stopped on a held buffer's net (RSZ-3009) in the first try.
+reads -0.45 ns before the repair. It also freed the driver buffers before
+the hold repair, which had stopped on a held buffer's net (RSZ-3009). The
+same commit listed nets for driver buffers against 0.25 pF and 2.2 ns; that
+gave 327 buffers and the ECO's incremental global route stopped on
+congestion (run eco-05), so the next commit keeps Liberty's limits there.
+The electrical misses of this run are therefore not yet answered.
 
 Own checks
 ----------
@@ -173,5 +175,5 @@ The picture is this run's final GDS, TopMetal straps hidden.
 Not run
 -------
 
-The ECO of 6c55396 has not been through routing and sign-off on a whole
-run.
+The ECO with the placement estimate has not been through routing and
+sign-off.

@@ -161,3 +161,12 @@ tree, clocks are ideal and parasitics are estimated from placement.
      - 0
      - 0
      - 1.126 with fill excluded
+   * - ``eco-05``
+     - clean-02's routed database with the ECO of 6c55396
+     - ECO, stopped in its incremental global route (GRT-0232)
+     - n/a
+     - n/a
+     - n/a
+     - congestion
+     - not run
+     - n/a

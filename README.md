@@ -73,11 +73,13 @@ Changes after `clean-02`, not yet through a whole sign-off run:
 
 - commit f0a403a drops that stale crossing entry; `signoff run --only
   crossings` on `clean-02`'s final database passes;
-- commit 6c55396 makes the ECO estimate every net that it changes from
-  placement instead of keeping the old extracted wire on a buffered driver,
-  and lists nets for driver buffers against 0.25 pF and 2.2 ns; on
-  `clean-02`'s routed database its hold repair finds 54 endpoints where it
-  found 9 (runs/clean-02.rst). It has not been routed and signed off yet.
+- commits 6c55396 and the one after make the ECO estimate every net that
+  it changes from placement, instead of keeping the old extracted wire on a
+  buffered driver; on `clean-02`'s routed database its hold repair then
+  finds 54 endpoints where it found 9. A tighter listing of nets for driver
+  buffers was tried with it and stopped the ECO's global route on
+  congestion (run `eco-05`), and is taken out. The ECO as it stands has not
+  been routed and signed off yet.
 
 Every miss stands in signoff/pending with its figure. The routing check
 counts the signal ports, which a pad ring puts on the TopMetal2 bond pads,
