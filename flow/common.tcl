@@ -14,10 +14,10 @@ proc read_corner_libraries { } {
 }
 
 # Read the last stage's database and the constraints
-proc load_stage { odb } {
+proc load_stage { odb { sdc "" } } {
   read_db $::env(FLOW_BUILD)/$odb
   read_corner_libraries
-  read_sdc $::env(FLOW_SDC)
+  read_sdc [expr {$sdc eq "" ? $::env(FLOW_SDC) : $sdc}]
   set_stage_options
   set_routing_options
 }
@@ -133,6 +133,22 @@ proc register_clock_sinks { } {
     lappend sinks $pin
   }
   return $sinks
+}
+
+# Insert a buffer for database load pins at their centre
+proc buffer_loads { cell name net_name iterms } {
+  set dbu [[ord::get_db_block] getDefUnits]
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] ok x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set count [expr {double([llength $iterms])}]
+  return [insert_buffer -buffer_cell $cell -load_pins [lmap iterm $iterms { sta_pin $iterm }] \
+    -buffer_name $name -net_name $net_name \
+    -location [list [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]]]
 }
 
 # Give the timing pin of a database pin

@@ -86,11 +86,8 @@ foreach line $shift_lines {
     puts [format "Shift hold: %s needs %.3f ns, left with %.3f ns of setup" $name $needed $setup]
     continue
   }
-  set iterm [sta::sta_to_db_pin $pin]
-  lassign [$iterm getAvgXY] ok x y
   set cell_name hold_shift_$shift_delays
-  insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name $cell_name -net_name ${cell_name}_net \
-    -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+  buffer_loads $cell $cell_name ${cell_name}_net [list [sta::sta_to_db_pin $pin]]
   incr shift_delays
 }
 puts "Shift hold delay cells: $shift_delays of [llength $shift_lines] pins"
@@ -133,8 +130,8 @@ dict for {name net} $drv_nets {
     error "no driver on net $name"
   }
   lassign [$driver getAvgXY] ok x y
-  set x [expr {min(max($x, [$core xMin]), [$core xMax]) / 1000.0}]
-  set y [expr {min(max($y, [$core yMin]), [$core yMax]) / 1000.0}]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax]) / double([$block getDefUnits])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax]) / double([$block getDefUnits])}]
   set cell_name drv_buffer_$drv_buffers
   lappend drv_cells [insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets $name] -buffer_name $cell_name \
     -net_name ${cell_name}_net -location [list $x $y]]
@@ -156,18 +153,8 @@ foreach pin [all_registers -clock_pins] {
 }
 set clock_buffers 0
 dict for {name iterms} $slow_pins {
-  set sum_x 0
-  set sum_y 0
-  foreach iterm $iterms {
-    lassign [$iterm getAvgXY] ok x y
-    incr sum_x $x
-    incr sum_y $y
-  }
-  set count [llength $iterms]
   set cell_name clkbuf_eco_$clock_buffers
-  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [lmap iterm $iterms { sta_pin $iterm }] \
-    -buffer_name $cell_name -net_name ${cell_name}_net \
-    -location [list [expr {$sum_x / double($count) / 1000.0}] [expr {$sum_y / double($count) / 1000.0}]]
+  buffer_loads sg13g2_buf_4 $cell_name ${cell_name}_net $iterms
   incr clock_buffers
 }
 puts "Clock buffers for slow register clock pins: $clock_buffers"

@@ -8,10 +8,7 @@
 source $::env(CARACARA_ROOT)/flow/common.tcl
 set ::clock_tree_built 1
 set eco_in [expr {[info exists ::env(ECO_IN)] ? $::env(ECO_IN) : "6_5_route"}]
-read_db $::env(FLOW_BUILD)/$eco_in.odb
-read_corner_libraries
-read_sdc $::env(CARACARA_ROOT)/constraints/shift.sdc
-set_stage_options
+load_stage $eco_in.odb $::env(CARACARA_ROOT)/constraints/shift.sdc
 read_spef -corner slow $::env(FLOW_BUILD)/${eco_in}_slow.spef
 read_spef -corner fast $::env(FLOW_BUILD)/${eco_in}_fast.spef
 report_worst_slack -min -digits 3

@@ -6,11 +6,7 @@
 # functional constraints leave out.
 source $::env(CARACARA_ROOT)/flow/common.tcl
 set ::clock_tree_built 1
-read_db $::env(FLOW_BUILD)/6_2_cts.odb
-read_corner_libraries
-read_sdc $::env(CARACARA_ROOT)/constraints/shift.sdc
-set_stage_options
-set_routing_options
+load_stage 6_2_cts.odb $::env(CARACARA_ROOT)/constraints/shift.sdc
 estimate_parasitics -placement
 
 # Balance the muxed branches in shift
