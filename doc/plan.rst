@@ -551,12 +551,17 @@ estimate because the netlist's cell area is 0.23 mm2 above the planned
 0.60 mm2.
 
 The floorplan takes this outline from the flow's settings and no longer
-sizes it from each netlist. One RTL change was made after the freeze, for
-a timing report of run clean-02: the status read takes the datapath busy
-flag from a register (commit a47952c), because the path from the sample
-writer to the register file's read mux missed setup by 0.014 ns across
-both macro rows. Its netlist of run clean-03 fills the frozen core to
-55.47%.
+sizes it from each netlist. Two RTL changes were made after the freeze,
+each for a timing report. The status read takes the datapath busy flag
+from a register (commit a47952c), because the path from the sample writer
+to the register file's read mux missed setup by 0.014 ns across both macro
+rows in run clean-02. Its netlist of run clean-03 fills the frozen core to
+55.47%. The slot announcement that stalls the detector and the tracker now
+comes from two registers, one beside each unit, loaded from the register
+file's next value of the announcement, because the single register in the
+register file missed setup into the tracker by 0.23 ns in run clean-04. The
+copies equal the announcement in every cycle, so no behaviour at the ports
+changes.
 
 The macros' signal pins lie on Metal2 along one long edge, and the macros block
 Metal1 to Metal4. Each two-macro row is placed flush with the west and east core

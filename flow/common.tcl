@@ -102,6 +102,13 @@ proc repair_electrical { } {
 # clean-04 and eco-06), so routed stages only size, swap pins and unbuffer.
 set ::routed_setup_moves "unbuffer,sizeup,swap"
 
+# Hold margin of the routed hold repair
+# The ECO's estimate of the nets that it changes read +0.050 ns of hold
+# where sign-off read -0.015 ns at the slow corner and -0.025 ns at the fast
+# one after the reroute (run clean-04), so the ECO's repair aims at 0.1 ns.
+# The shift delay cells keep 0.05 ns, since no miss came from them.
+set ::routed_hold_margin 0.1
+
 # Give an instance's hierarchical name without escapes
 proc plain_name { inst } {
   return [string map {\\/ /} [$inst getName]]

@@ -172,7 +172,7 @@ repair_timing -setup -setup_margin 0.2 -sequence $::routed_setup_moves
 if { $drv_buffers } {
   unset_dont_touch $drv_cells
 }
-repair_timing -hold -hold_margin 0.05
+repair_timing -hold -hold_margin $::routed_hold_margin
 
 # Legalise only what the repair added or resized
 set fixed {}

@@ -318,7 +318,9 @@ module caracara_core #(
     );
 
     // Detector and tracker
-    logic        host_slot_ahead;
+    logic        host_slot_next;
+    logic        det_slot_ahead;
+    logic        trk_slot_ahead;
     logic [7:0]  frames_per_strip;
     logic [19:0] track_config;
     logic        fe_write;
@@ -335,6 +337,21 @@ module caracara_core #(
     logic [LANES-1:0][15:0] strip_count;
     logic [LANES-1:0][7:0]  paused_frames;
 
+    // Copy the slot announcement beside each datapath
+    // One register in the register file drove both stall inputs across the
+    // core and missed setup into the tracker by 0.23 ns (run clean-04). Each
+    // copy takes the register's next value under the same reset, so it
+    // equals host_slot_ahead in every cycle and is placed with its loads.
+    always_ff @(posedge clk or negedge rst_n_core) begin
+        if (!rst_n_core) begin
+            det_slot_ahead <= 1'b0;
+            trk_slot_ahead <= 1'b0;
+        end else begin
+            det_slot_ahead <= host_slot_next;
+            trk_slot_ahead <= host_slot_next;
+        end
+    end
+
     detector u_detector (
         .clk             (clk),
         .rst_n           (rst_n_core),
@@ -347,7 +364,7 @@ module caracara_core #(
         .done            (det_done),
         .busy            (det_busy),
         .frames_per_strip(frames_per_strip),
-        .host_slot_ahead (host_slot_ahead),
+        .host_slot_ahead (det_slot_ahead),
         .fft_men         (fft_a_men_d),
         .fft_addr        (fft_a_addr_d),
         .fft_dout        (fft_a_dout),
@@ -396,7 +413,7 @@ module caracara_core #(
         .close_link      (close_link),
         .close_strip     (close_strip),
         .close_first     (close_first),
-        .host_slot_ahead (host_slot_ahead),
+        .host_slot_ahead (trk_slot_ahead),
         .his_men         (his_men_t),
         .his_addr        (his_addr_t),
         .his_dout        (his_dout),
@@ -518,7 +535,7 @@ module caracara_core #(
         .bist_done       (bist_done),
         .bist_fail       (bist_fail),
         .bist_fail_bits  (bist_fail_bits),
-        .host_slot_ahead (host_slot_ahead),
+        .host_slot_next  (host_slot_next),
         .acc_men         (acc_men_h),
         .acc_addr        (acc_addr_h),
         .acc_dout        (acc_dout),

@@ -49,7 +49,7 @@ module reg_file #(
     input  logic                   bist_done,
     input  logic                   bist_fail,
     input  logic [8:0]             bist_fail_bits,
-    output logic                   host_slot_ahead,
+    output logic                   host_slot_next,
     output logic [1:0]             acc_men,
     output logic [8:0]             acc_addr,
     input  logic [1:0][63:0]       acc_dout,
@@ -100,6 +100,7 @@ module reg_file #(
     } state_t;
 
     state_t      state;
+    logic        host_slot_ahead;
     logic        gclk;
     logic        host_enable;
     logic        request_level;
@@ -153,6 +154,12 @@ module reg_file #(
     );
 
     assign request_pending = request_level ^ ack_toggle;
+
+    // Announce the slot to the datapath copies
+    // host_slot_ahead rises when the state leaves SLOT_WAIT with no gap left,
+    // and the gate is always open in SLOT_WAIT, so a register loaded from
+    // this term with the same reset equals host_slot_ahead in every cycle.
+    assign host_slot_next = (state == SLOT_WAIT) && (slot_gap == 4'd0);
 
     // Gate the request logic while no request is open
     assign host_enable = request_pending | (state != IDLE);
