@@ -37,7 +37,7 @@ OPENROAD = $(STAGE_ENV) openroad -no_init -threads $(NUM_CORES) -exit
 
 .DELETE_ON_ERROR:
 
-.PHONY: synth floorplan scan pdn place cts shift route eco final report gds picture check_floorplan clean_flow
+.PHONY: synth floorplan scan pdn place cts shift route eco hold final report gds picture check_floorplan clean_flow
 
 synth: $(NETLIST)
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
@@ -48,6 +48,7 @@ cts: $(FLOW_BUILD)/6_2_cts.odb
 shift: $(FLOW_BUILD)/6_3_shift.odb
 route: $(FLOW_BUILD)/6_5_route.odb
 eco: $(FLOW_BUILD)/6_6_eco.odb
+hold: $(FLOW_BUILD)/6_7_hold.odb
 final: $(FLOW_BUILD)/6_final.odb
 report: $(FLOW_BUILD)/6_final_timing_func.rpt
 gds: $(FLOW_BUILD)/6_final.gds
@@ -126,7 +127,22 @@ $(FLOW_BUILD)/6_6_eco.odb: $(FLOW_BUILD)/6_5_route.odb $(FLOW_BUILD)/6_5_route_s
 	@echo Running 6_eco
 	@$(OPENROAD) -log $(FLOW_BUILD)/6_6_eco.log $(CARACARA_ROOT)/flow/eco.tcl
 
-$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/6_6_eco.odb $(CARACARA_ROOT)/flow/final.tcl
+# Second hold round on the ECO's extraction, in both modes
+$(FLOW_BUILD)/6_6_eco_slow.spef: $(FLOW_BUILD)/6_6_eco.odb $(CARACARA_ROOT)/flow/extract.tcl
+	@echo Running 6_eco_extract
+	$(call extract_corners,6_6_eco)
+
+$(FLOW_BUILD)/6_6_eco_shift_hold.txt: $(FLOW_BUILD)/6_6_eco_slow.spef \
+                                      $(CARACARA_ROOT)/flow/shift_endpoints.tcl $(CARACARA_ROOT)/constraints/shift.sdc
+	@echo Running 6_eco_shift_endpoints
+	@ECO_IN=6_6_eco $(OPENROAD) -log $(FLOW_BUILD)/6_6_shift_endpoints.log $(CARACARA_ROOT)/flow/shift_endpoints.tcl
+
+$(FLOW_BUILD)/6_7_hold.odb: $(FLOW_BUILD)/6_6_eco.odb $(FLOW_BUILD)/6_6_eco_slow.spef \
+                            $(FLOW_BUILD)/6_6_eco_shift_hold.txt $(CARACARA_ROOT)/flow/eco_hold.tcl
+	@echo Running 6_hold
+	@$(OPENROAD) -log $(FLOW_BUILD)/6_7_hold.log $(CARACARA_ROOT)/flow/eco_hold.tcl
+
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/6_7_hold.odb $(CARACARA_ROOT)/flow/final.tcl
 	@echo Running 6_final
 	@$(OPENROAD) -log $(FLOW_BUILD)/6_final.log $(CARACARA_ROOT)/flow/final.tcl
 

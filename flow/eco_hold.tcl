@@ -1,0 +1,279 @@
+# Caracara-CSR hold ECO on the routed database
+
+source $::env(CARACARA_ROOT)/flow/common.tcl
+set ::clock_tree_built 1
+set hold_in [expr {[info exists ::env(HOLD_IN)] ? $::env(HOLD_IN) : "6_6_eco"}]
+set hold_out [expr {[info exists ::env(HOLD_OUT)] ? $::env(HOLD_OUT) : "6_7_hold"}]
+load_stage $hold_in.odb
+set block [ord::get_db_block]
+
+# Read the extracted parasitics of each corner
+read_spef -corner slow $::env(FLOW_BUILD)/${hold_in}_slow.spef
+read_spef -corner fast $::env(FLOW_BUILD)/${hold_in}_fast.spef
+
+# Estimate the nets that the ECO changes from their placement
+est::set_parasitics_src placement
+puts "Before the hold ECO"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+report_check_types -max_slew -max_capacitance -violators > $::env(FLOW_BUILD)/${hold_out}_drv_before.rpt
+
+# Give each net's pins and their places
+proc net_pins { net } {
+  return [lsort [lmap iterm [$net getITerms] {
+    list [[$iterm getInst] getName] [[$iterm getMTerm] getName] {*}[[$iterm getInst] getLocation]
+  }]]
+}
+
+# Record every net and every cell's master before the edits
+set before [dict create]
+foreach net [$block getNets] {
+  if { [$net getSigType] in {SIGNAL CLOCK} } {
+    dict set before [$net getName] [net_pins $net]
+  }
+}
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# Delay cells with their hold gain at each corner and their late delay
+# The figures are read from the kit's Liberty tables at 0.1 ns of input slew
+# into 10 fF, with the 5% derates of the constraints. The late delay is what
+# a cell takes from the setup slack of the pin that it drives.
+set delay_cells {
+  sg13g2_buf_1         {fast 0.06 slow 0.12 late 0.22}
+  sg13g2_dlygate4sd1_1 {fast 0.11 slow 0.23 late 0.36}
+  sg13g2_dlygate4sd2_1 {fast 0.15 slow 0.31 late 0.45}
+  sg13g2_dlygate4sd3_1 {fast 0.27 slow 0.57 late 0.80}
+}
+
+# Setup slack that a delayed pin keeps
+# Paths into and out of the macros keep the 0.4 ns of the SRAM budget.
+set setup_keep 0.1
+set macro_keep 0.4
+
+# Give the smallest delay cell that covers the hold needed at each corner
+proc pick_delay_cell { needed } {
+  foreach {cell gains} $::delay_cells {
+    if { [dict get $gains fast] >= [dict get $needed fast] && [dict get $gains slow] >= [dict get $needed slow] } {
+      return $cell
+    }
+  }
+  return $cell
+}
+
+# Give the setup slack of a pin, or a large value when it has none
+proc setup_slack { pin } {
+  set slack [get_property $pin slack_max]
+  if { ![string is double -strict $slack] || $slack > 1e6 } {
+    return 1e6
+  }
+  return $slack
+}
+
+# Tell whether the worst setup path through a pin starts or ends at a macro
+proc on_macro_path { pin } {
+  set paths [find_timing_paths -path_delay max -through $pin -group_path_count 1 -sort_by_slack]
+  foreach path $paths {
+    foreach end [list [get_property $path startpoint] [get_property $path endpoint]] {
+      if { [$end is_top_level_port] } continue
+      if { [string match RM_IHPSG13_* [get_property [$end instance] ref_name]] } {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# Tell whether a pin has room for a delay cell ahead of it
+proc has_room { pin cell } {
+  set late [dict get $::delay_cells $cell late]
+  set slack [setup_slack $pin]
+  if { $slack < $late + $::setup_keep } {
+    return 0
+  }
+  if { $slack < $late + $::macro_keep && [on_macro_path $pin] } {
+    return 0
+  }
+  return 1
+}
+
+# Open the routed design for edits
+remove_fillers
+global_route -start_incremental
+
+# Delay the inputs that miss hold in shift
+# The list comes from the shift constraints on the input's extraction. As in
+# the first ECO, each pin gets one delay cell ahead of it where its
+# functional setup slack leaves room. These go in first, so that the
+# functional repair below sees them.
+set shift_list $::env(FLOW_BUILD)/${hold_in}_shift_hold.txt
+set file [open $shift_list]
+set shift_lines [split [string trim [read $file]] "\n"]
+close $file
+set shift_margin 0.05
+set shift_delays 0
+foreach line $shift_lines {
+  if { $line eq "" } continue
+  if { ![regexp {^(\S+) (-?[0-9.]+)$} $line -> name slack] } {
+    error "$shift_list: unparsed line '$line'"
+  }
+  set pin [get_pins -quiet $name]
+  if { $pin eq "" } {
+    puts "Shift hold: $name is a port, left to the port budget"
+    continue
+  }
+  set needed [expr {$shift_margin - $slack}]
+  set cell [pick_delay_cell [dict create fast $needed slow $needed]]
+  if { ![has_room $pin $cell] } {
+    puts [format "Shift hold: %s needs %.3f ns, left with %.3f ns of setup" $name $needed [setup_slack $pin]]
+    continue
+  }
+  set cell_name hold_shift_eco_$shift_delays
+  buffer_loads $cell $cell_name ${cell_name}_net [list [sta::sta_to_db_pin $pin]]
+  incr shift_delays
+}
+puts "Shift hold delay cells: $shift_delays of [llength $shift_lines] pins"
+
+# Repair functional hold
+# The hold repair buffers at the endpoint, so it can stop where the
+# endpoint's setup slack is short, such as a register whose D pin also ends
+# a long path.
+repair_timing -hold -hold_margin $::routed_hold_margin -setup_margin $setup_keep
+
+# Give the endpoints under the hold margin, each corner's slack and path pins
+# The pins are kept by name from the endpoint back, because a path found
+# before an edit cannot be expanded after it.
+proc hold_misses { margin } {
+  set misses [dict create]
+  foreach corner $::env(CORNERS) {
+    set paths [find_timing_paths -path_delay min -corner $corner -group_path_count 100000 \
+      -endpoint_path_count 1 -slack_max $margin -sort_by_slack]
+    foreach path $paths {
+      set name [get_full_name [get_property $path endpoint]]
+      set pins [lreverse [lmap point [get_property $path points] { get_full_name [get_property $point pin] }]]
+      dict set misses $name $corner [list [get_property $path slack] $pins]
+    }
+  }
+  return $misses
+}
+
+# Delay the branches that the repair left
+# Each miss walks its hold path back from the endpoint and takes the first
+# input pin whose setup slack leaves room for the cell. The delay cell then
+# drives that pin alone, so a long path that leaves the hold path before
+# that pin keeps its slack. Each round times the design again, because one
+# cell can mend several endpoints and a path can need a second cell.
+set branch_delays 0
+set branch_left {}
+for {set round 1} {$round <= 3} {incr round} {
+  set misses [hold_misses $::routed_hold_margin]
+  puts "Hold round $round: [dict size $misses] endpoints under $::routed_hold_margin ns"
+  if { [dict size $misses] == 0 } break
+  set delayed [dict create]
+  set branch_left {}
+  dict for {name by_corner} $misses {
+    set needed [dict create fast 0.0 slow 0.0]
+    set worst {}
+    set worst_slack 1e6
+    dict for {corner found} $by_corner {
+      lassign $found slack pins
+      dict set needed $corner [expr {$::routed_hold_margin - $slack}]
+      if { $slack < $worst_slack } {
+        set worst_slack $slack
+        set worst $pins
+      }
+    }
+    set cell [pick_delay_cell $needed]
+    set target ""
+    foreach pin_name [lrange $worst 0 end-1] {
+      set pin [get_pins -quiet $pin_name]
+      if { $pin eq "" || ![$pin is_load] } continue
+      if { [dict exists $delayed $pin_name] } {
+        set target skip
+        break
+      }
+      if { [has_room $pin $cell] } {
+        set target $pin
+        break
+      }
+    }
+    if { $target eq "skip" } continue
+    if { $target eq "" } {
+      lappend branch_left $name
+      continue
+    }
+    dict set delayed [get_full_name $target] 1
+    set cell_name hold_branch_$branch_delays
+    puts [format "Hold: %s ahead of %s for %s, %.3f ns of setup" $cell [get_full_name $target] $name [setup_slack $target]]
+    buffer_loads $cell $cell_name ${cell_name}_net [list [sta::sta_to_db_pin $target]]
+    incr branch_delays
+  }
+  puts "Hold round $round: [dict size $delayed] delay cells, [llength $branch_left] endpoints without room"
+  if { [dict size $delayed] == 0 } break
+}
+puts "Branch delay cells: $branch_delays"
+foreach name $branch_left {
+  puts "Hold: $name has no pin with room on its hold path"
+}
+
+# Time the design afresh before the report
+# After 60 branch cells on the database ahead of the first ECO, the
+# incremental worst slack read -9.061 ns where every setup path read
+# -0.458 ns, so every delay is computed again here.
+sta::delays_invalid
+puts "After the hold edits, on the estimate"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+
+# Legalise only what the ECO added or resized
+set fixed {}
+set moved 0
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] ne "PLACED" } continue
+  set name [$inst getName]
+  if { [dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName] } {
+    $inst setPlacementStatus LOCKED
+    lappend fixed $inst
+  } else {
+    incr moved
+  }
+}
+puts "Cells added or resized by the hold ECO: $moved"
+detailed_placement
+foreach inst $fixed {
+  $inst setPlacementStatus PLACED
+}
+
+# Unroute every net whose pins changed or moved, then route them again
+set touched 0
+foreach net [$block getNets] {
+  if { [$net getSigType] ni {SIGNAL CLOCK} } continue
+  set name [$net getName]
+  if { [dict exists $before $name] && [dict get $before $name] eq [net_pins $net] } continue
+  if { [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr touched
+}
+puts "Hold ECO nets to route again: $touched"
+global_route -end_incremental -congestion_report_file $::env(FLOW_BUILD)/${hold_out}_congestion.rpt
+detailed_route -output_drc $::env(FLOW_BUILD)/${hold_out}_drc.rpt -verbose 1
+
+# Repair antennas that the new routes left, three rounds at most
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+  detailed_route -output_drc $::env(FLOW_BUILD)/${hold_out}_drc.rpt -verbose 1
+}
+check_antennas -report_file $::env(FLOW_BUILD)/${hold_out}_antennas.rpt
+
+# Fill again and write
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+report_design_area
+report_hold_area
+write_stage $hold_out.odb
