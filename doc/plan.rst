@@ -486,8 +486,8 @@ stitched by placement and shifted at 25 MHz. Lockup latches join segments of
 different clock domains, and no chain ends on a synchroniser's first stage.
 Clock gates are ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, whose
 test enable is ``scan_en``. In the RTL the scan ports exist and ``scan_out`` is
-tied low. The final netlist of run clean-02 has chains of 1,955 and 1,956
-flops, 7,822 scan flops in all.
+tied low. The final netlist of run clean-05 has chains of 1,956 and 1,957
+flops, 7,825 scan flops in all.
 
 Size
 ----

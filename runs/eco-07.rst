@@ -103,35 +103,71 @@ port (-0.259 ns), got a delay cell ahead of its SCD pin. The shift misses
 on ``u_detector/square_i[24]`` and ``power[22]`` (from ``his_din``) got
 one each as well.
 
-What failed
------------
+Routing and sign-off timing
+---------------------------
 
-The stage was stopped after 45 minutes in detailed routing, so no
-``6_7_hold.odb`` was written and the after figures were not extracted.
-On 4 threads the router took 11:40 for pin access and 11:45, 11:19 and
-5:37 for its first three iterations, and was 30% into the fourth::
+The first start, on 4 threads, was stopped after 45 minutes in detailed
+routing, with no database written. On 4 threads the router took 11:40 for
+pin access and 11:45, 11:19 and 5:37 for its first three iterations
+(1,968, 1,534 and 1,539 violations), because each iteration covers the
+whole die however few nets changed.
 
-    [INFO DRT-0199]   Number of violations = 1968.
-    [INFO DRT-0199]   Number of violations = 1534.
-    [INFO DRT-0199]   Number of violations = 1539.
+The stage was then run again from the same inputs at commit 6ae5819 on 8
+threads (``make hold NUM_CORES=8``), and it finished in 43 minutes. Pin
+access took 7:11, the four iterations ended at 0 violations, one antenna
+round found 5 nets and fixed them with one more detailed route, and the
+final check found none. Hold buffers take 4.94% of the cell area.
+``make final`` then wrote the final database, and ``signoff run --only
+timing`` was run on it with its own output folder.
 
-The first ECO's router needed the same four iterations on 10 threads
-(2:22 hours of CPU time in its first pass, 1:24 in its antenna pass), and
-each iteration covers the whole die however few nets changed. The stage
-therefore needs about an hour on 4 threads, or more threads.
+.. list-table::
+   :header-rows: 1
 
-The walk-back step placed no cell on this database. A rehearsal on the
-whole run's ``6_5_route`` (before the first ECO) exercised it: the
-functional repair left 52 endpoints, and two rounds put in 60 cells and
-closed hold at 0.100 ns on the estimate. In that rehearsal
-``report_worst_slack -max`` read -9.061 ns (TNS -748 ns) after the edits,
-while ``find_timing_paths`` read -0.458 ns, the path that missed before.
-The same edits read -0.458 ns when the worst slack was queried after each
-cell, so the stage now computes every delay again before its report, which
-then reads -0.458 ns (TNS -3.547 ns) on the same rehearsal. That step was
-added after this run and changes only the report.
+   * - Item
+     - clean-05 (6_6_eco)
+     - eco-07 (6_7_hold)
+   * - Setup, func and bist, slow
+     - -0.026 ns, 4 endpoints
+     - -0.032 ns, 5 endpoints
+   * - Hold, func and bist, slow
+     - -0.093 ns, 2
+     - -0.072 ns, 1
+   * - Hold, func and bist, typical
+     - -0.047 ns, 1
+     - met
+   * - Hold, func and bist, fast
+     - -0.108 ns, 13
+     - met
+   * - Hold, shift, slow
+     - -0.259 ns, 3
+     - -0.072 ns, 1
+   * - Hold, shift, typical and fast
+     - -0.203 ns, -0.153 ns
+     - met
+   * - Capacitance, slow
+     - 321 fF at ``his_din[82]``
+     - 321.3 fF at the same pin
+
+Sign-off's remaining hold miss is one scan hop inside the detector::
+
+    fail hold/func/slow_1p08V_125C: -0.072138 ns (at least 0),
+      u_core/u_detector/his_din[106]$_DFF_PN0_/Q to
+      u_core/u_detector/level_pack[30]$_DFFE_PN0P_/SCD; 1 of 17234 endpoints miss
+
+The stage's estimate read every endpoint above 0.1 ns before its reroute,
+so this pin lost at least 0.17 ns between the estimate and the extraction,
+which is not explained yet. The setup misses are the same
+``u_fft_loader/load_addr`` to ``u_sample_writer/head_index`` paths as in
+clean-05, 6 ps worse. The stage repairs no setup and no capacitance.
+
+The walk-back step placed no cell on this database, because the repair
+left nothing. A rehearsal on clean-05's ``6_5_route`` (before the first
+ECO) exercised it: the functional repair left 52 endpoints, and two
+rounds put in 60 cells and closed hold at 0.100 ns on the estimate. In
+that rehearsal ``report_worst_slack -max`` read -9.061 ns after the edits
+while ``find_timing_paths`` read -0.458 ns, so the stage now computes every
+delay again before its report.
 
 A shift list with an unparsed line (``slack=-0.1083`` in place of the
 slack) stopped the stage with ``unparsed line`` on a scratch copy, as it
-should. Timing on the rerouted and extracted database, router violations
-and sign-off remain unchecked.
+should. DRC, LVS and the rest of sign-off were not run on this database.

@@ -215,3 +215,21 @@ tree, clocks are ideal and parasitics are estimated from placement.
      - n/a
      - n/a
      - n/a
+   * - ``clean-05``
+     - 3745182
+     - whole ``make signoff``: SIGNOFF FAIL, 26 checks passed, every own check passed
+     - -0.026
+     - -0.058
+     - -0.259 (shift, slow); -0.108 (func, fast)
+     - 0
+     - 0 router, 0 antenna, 0 DRC
+     - 1.140 with fill excluded
+   * - ``eco-07``
+     - 6ae5819 on clean-05's ECO database
+     - second hold round; signoff run --only timing
+     - -0.032
+     - -0.076
+     - -0.072 (slow, func, shift, bist)
+     - n/a
+     - 0 router, 0 antenna; DRC not run
+     - 1.142 with fill excluded
