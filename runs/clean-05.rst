@@ -165,3 +165,14 @@ The ``routing`` group's ``top_layer`` item reads the 40 bond-pad ports on
 TopMetal2, as before. signoff 1.6d was also run with ``--only routing`` on
 clean-04's final database and read the same 40 nets, so the ``tool:`` row
 stays, with the own check above in its place.
+
+Views
+-----
+
+``make views`` wrote the hand-off views from the final database and read
+each one back (``VIEWS PASS: 19 of 19 read back``). The functional SDC
+read the same worst slacks as sign-off at each corner (for example
+``worst setup -0.026 ns, hold -0.093 ns`` at the slow corner), and the LEF
+and GDS read 2,640.000 x 2,640.000 um. The whole make ended with exit
+status 2 after 5 h 28 min, because the sign-off run had failed. The bond
+diagram was not redrawn, since no pad moved.

@@ -44,6 +44,10 @@ capacitance pin. That stage has not yet been through a whole run, so the
 figures of this page are `clean-05`'s. signoff/pending holds the slack
 and electrical rows with `clean-05`'s figures and the `tool:` row.
 
+Release 1.0 waits for a whole run whose open rows are only `tool:` rows or
+rows that three attempts have missed. The flow changed after `clean-05`,
+so the next whole `make signoff` is the candidate release run.
+
 ## Targets and results of `clean-05`
 
 | Target | Limit | Measured | Source |
@@ -108,7 +112,7 @@ shift-mode hold repair, global and detailed routing, the timing ECO, a
 second hold round, fill, seal ring), the whole `signoff run` with `--record`, the project's own
 checks (`make checks`), the flow's clock and timing report of each mode
 (`make report`) and the hand-off views (`make views`). From a clean
-checkout it took about 5 h 40 min on 10 threads (run `clean-05`, before
+checkout it took 5 h 28 min on 10 threads (run `clean-05`, before
 the second hold round was added), of which the sign-off run took about
 2 h.
 
@@ -125,10 +129,10 @@ diagram, and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 | Item | Where | State |
 |---|---|---|
-| GDS with seal ring and fill, LEF, Liberty of each corner, final netlist, SPEF of each corner, SDC of each mode | `make views` into build/views/ | built and read back from `clean-02`'s final database (run `views-01`); not signed off |
+| GDS with seal ring and fill, LEF, Liberty of each corner, final netlist, SPEF of each corner, SDC of each mode | `make views` into build/views/ | built and read back from `clean-05`'s final database by its `make signoff` (19 of 19 views); not signed off |
 | Pad list and bond diagram in a QFN-64 package of 8 x 8 mm at 0.4 mm pitch | *Caracara-CSR pad list* | no wire crosses; 56 of 64 wires are over 2.5 mm, so the package must be confirmed with the assembly house |
 | Constraints with a reason for each exception | *Caracara-CSR timing constraints* | three exception groups inside one clock have no testbench assertion yet, listed there |
-| BIST and scan protocol | *Caracara-CSR integration notes*, section BIST and scan protocol | figures from `clean-02` |
+| BIST and scan protocol | *Caracara-CSR integration notes*, section BIST and scan protocol | figures from `clean-05` |
 
 ## Documents
 
