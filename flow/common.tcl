@@ -215,6 +215,80 @@ proc write_paths { report } {
   report_checks -corner fast -path_delay min -group_path_count 10 -format full_clock_expanded >> $path
 }
 
+# Give each net's pins and their places
+proc net_pins { net } {
+  return [lsort [lmap iterm [$net getITerms] {
+    list [[$iterm getInst] getName] [[$iterm getMTerm] getName] {*}[[$iterm getInst] getLocation]
+  }]]
+}
+
+# Record every net and every cell's master before an ECO's edits
+proc record_eco_start { } {
+  set ::eco_nets [dict create]
+  set ::eco_masters [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net getSigType] in {SIGNAL CLOCK} } {
+      dict set ::eco_nets [$net getName] [net_pins $net]
+    }
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set ::eco_masters [$inst getName] [[$inst getMaster] getName]
+  }
+}
+
+# Legalise only what an ECO added or resized
+proc legalise_eco_cells { label } {
+  set fixed {}
+  set moved 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [$inst getPlacementStatus] ne "PLACED" } continue
+    set name [$inst getName]
+    if { [dict exists $::eco_masters $name] && [dict get $::eco_masters $name] eq [[$inst getMaster] getName] } {
+      $inst setPlacementStatus LOCKED
+      lappend fixed $inst
+    } else {
+      incr moved
+    }
+  }
+  puts "Cells added or resized by the $label: $moved"
+  detailed_placement
+  foreach inst $fixed {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Route an ECO's changed nets again, fill and write the database
+# Every net whose pins changed or moved is unrouted first. Antenna repair
+# gets three rounds at most.
+proc finish_eco { label out } {
+  set touched 0
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net getSigType] ni {SIGNAL CLOCK} } continue
+    set name [$net getName]
+    if { [dict exists $::eco_nets $name] && [dict get $::eco_nets $name] eq [net_pins $net] } continue
+    if { [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr touched
+  }
+  puts "$label nets to route again: $touched"
+  global_route -end_incremental -congestion_report_file $::env(FLOW_BUILD)/${out}_congestion.rpt
+  detailed_route -output_drc $::env(FLOW_BUILD)/${out}_drc.rpt -verbose 1
+
+  for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+    detailed_route -output_drc $::env(FLOW_BUILD)/${out}_drc.rpt -verbose 1
+  }
+  check_antennas -report_file $::env(FLOW_BUILD)/${out}_antennas.rpt
+
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  check_placement -verbose
+  report_design_area
+  report_hold_area
+  write_stage $out.odb
+}
+
 # Write a stage's database
 proc write_stage { odb } {
   write_db $::env(FLOW_BUILD)/$odb

@@ -19,24 +19,8 @@ report_worst_slack -min -digits 3
 report_tns -digits 3
 report_check_types -max_slew -max_capacitance -violators > $::env(FLOW_BUILD)/${hold_out}_drv_before.rpt
 
-# Give each net's pins and their places
-proc net_pins { net } {
-  return [lsort [lmap iterm [$net getITerms] {
-    list [[$iterm getInst] getName] [[$iterm getMTerm] getName] {*}[[$iterm getInst] getLocation]
-  }]]
-}
-
 # Record every net and every cell's master before the edits
-set before [dict create]
-foreach net [$block getNets] {
-  if { [$net getSigType] in {SIGNAL CLOCK} } {
-    dict set before [$net getName] [net_pins $net]
-  }
-}
-set masters [dict create]
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
+record_eco_start
 
 # Delay cells with their hold gain at each corner and their late delay
 # The figures are read from the kit's Liberty tables at 0.1 ns of input slew
@@ -229,51 +213,8 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
 
-# Legalise only what the ECO added or resized
-set fixed {}
-set moved 0
-foreach inst [$block getInsts] {
-  if { [$inst getPlacementStatus] ne "PLACED" } continue
-  set name [$inst getName]
-  if { [dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName] } {
-    $inst setPlacementStatus LOCKED
-    lappend fixed $inst
-  } else {
-    incr moved
-  }
-}
-puts "Cells added or resized by the hold ECO: $moved"
-detailed_placement
-foreach inst $fixed {
-  $inst setPlacementStatus PLACED
-}
+# Legalise only what the hold ECO added or resized
+legalise_eco_cells "hold ECO"
 
-# Unroute every net whose pins changed or moved, then route them again
-set touched 0
-foreach net [$block getNets] {
-  if { [$net getSigType] ni {SIGNAL CLOCK} } continue
-  set name [$net getName]
-  if { [dict exists $before $name] && [dict get $before $name] eq [net_pins $net] } continue
-  if { [$net getWire] ne "NULL" } {
-    odb::dbWire_destroy [$net getWire]
-  }
-  incr touched
-}
-puts "Hold ECO nets to route again: $touched"
-global_route -end_incremental -congestion_report_file $::env(FLOW_BUILD)/${hold_out}_congestion.rpt
-detailed_route -output_drc $::env(FLOW_BUILD)/${hold_out}_drc.rpt -verbose 1
-
-# Repair antennas that the new routes left, three rounds at most
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
-  detailed_route -output_drc $::env(FLOW_BUILD)/${hold_out}_drc.rpt -verbose 1
-}
-check_antennas -report_file $::env(FLOW_BUILD)/${hold_out}_antennas.rpt
-
-# Fill again and write
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
-check_placement -verbose
-report_design_area
-report_hold_area
-write_stage $hold_out.odb
+# Route the changed nets again, fill and write
+finish_eco "Hold ECO" $hold_out

@@ -112,15 +112,15 @@ define extract_corners
 	grep -q '^\*C_UNIT 0.88 PF' $(FLOW_BUILD)/$(1)_fast.spef
 endef
 
-$(FLOW_BUILD)/6_5_route_slow.spef: $(FLOW_BUILD)/6_5_route.odb $(CARACARA_ROOT)/flow/extract.tcl
-	@echo Running 6_extract
-	$(call extract_corners,6_5_route)
+$(FLOW_BUILD)/%_slow.spef: $(FLOW_BUILD)/%.odb $(CARACARA_ROOT)/flow/extract.tcl
+	@echo Running $*_extract
+	$(call extract_corners,$*)
 
-# Shift hold endpoints, read with the shift constraints for the ECO
-$(FLOW_BUILD)/6_5_route_shift_hold.txt: $(FLOW_BUILD)/6_5_route_slow.spef \
-                                        $(CARACARA_ROOT)/flow/shift_endpoints.tcl $(CARACARA_ROOT)/constraints/shift.sdc
-	@echo Running 6_shift_endpoints
-	@$(OPENROAD) -log $(FLOW_BUILD)/6_5_shift_endpoints.log $(CARACARA_ROOT)/flow/shift_endpoints.tcl
+# Shift hold endpoints, read with the shift constraints for each ECO round
+$(FLOW_BUILD)/%_shift_hold.txt: $(FLOW_BUILD)/%_slow.spef \
+                                $(CARACARA_ROOT)/flow/shift_endpoints.tcl $(CARACARA_ROOT)/constraints/shift.sdc
+	@echo Running $*_shift_endpoints
+	@ECO_IN=$* $(OPENROAD) -log $(FLOW_BUILD)/$*_shift_endpoints.log $(CARACARA_ROOT)/flow/shift_endpoints.tcl
 
 $(FLOW_BUILD)/6_6_eco.odb: $(FLOW_BUILD)/6_5_route.odb $(FLOW_BUILD)/6_5_route_slow.spef \
                            $(FLOW_BUILD)/6_5_route_shift_hold.txt $(CARACARA_ROOT)/flow/eco.tcl
@@ -128,15 +128,6 @@ $(FLOW_BUILD)/6_6_eco.odb: $(FLOW_BUILD)/6_5_route.odb $(FLOW_BUILD)/6_5_route_s
 	@$(OPENROAD) -log $(FLOW_BUILD)/6_6_eco.log $(CARACARA_ROOT)/flow/eco.tcl
 
 # Second hold round on the ECO's extraction, in both modes
-$(FLOW_BUILD)/6_6_eco_slow.spef: $(FLOW_BUILD)/6_6_eco.odb $(CARACARA_ROOT)/flow/extract.tcl
-	@echo Running 6_eco_extract
-	$(call extract_corners,6_6_eco)
-
-$(FLOW_BUILD)/6_6_eco_shift_hold.txt: $(FLOW_BUILD)/6_6_eco_slow.spef \
-                                      $(CARACARA_ROOT)/flow/shift_endpoints.tcl $(CARACARA_ROOT)/constraints/shift.sdc
-	@echo Running 6_eco_shift_endpoints
-	@ECO_IN=6_6_eco $(OPENROAD) -log $(FLOW_BUILD)/6_6_shift_endpoints.log $(CARACARA_ROOT)/flow/shift_endpoints.tcl
-
 $(FLOW_BUILD)/6_7_hold.odb: $(FLOW_BUILD)/6_6_eco.odb $(FLOW_BUILD)/6_6_eco_slow.spef \
                             $(FLOW_BUILD)/6_6_eco_shift_hold.txt $(CARACARA_ROOT)/flow/eco_hold.tcl
 	@echo Running 6_hold
@@ -145,10 +136,6 @@ $(FLOW_BUILD)/6_7_hold.odb: $(FLOW_BUILD)/6_6_eco.odb $(FLOW_BUILD)/6_6_eco_slow
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/6_7_hold.odb $(CARACARA_ROOT)/flow/final.tcl
 	@echo Running 6_final
 	@$(OPENROAD) -log $(FLOW_BUILD)/6_final.log $(CARACARA_ROOT)/flow/final.tcl
-
-$(FLOW_BUILD)/6_final_slow.spef: $(FLOW_BUILD)/6_final.odb $(CARACARA_ROOT)/flow/extract.tcl
-	@echo Running 6_final_extract
-	$(call extract_corners,6_final)
 
 # Clock arrivals and timing of each mode, a session each
 $(FLOW_BUILD)/6_final_timing_func.rpt: $(FLOW_BUILD)/6_final_slow.spef $(CARACARA_ROOT)/flow/report.tcl \

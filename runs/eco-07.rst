@@ -171,3 +171,13 @@ delay again before its report.
 A shift list with an unparsed line (``slack=-0.1083`` in place of the
 slack) stopped the stage with ``unparsed line`` on a scratch copy, as it
 should. DRC, LVS and the rest of sign-off were not run on this database.
+
+After this run the steps that the ECO and this stage share (recording the
+nets and masters, legalising only new or resized cells, rerouting the
+changed nets with antenna rounds, fill and write) moved into
+``flow/common.tcl`` as ``record_eco_start``, ``legalise_eco_cells`` and
+``finish_eco``, with the same commands. A session on this run's input
+database recorded 72,195 nets and 177,599 cells, legalised 0 cells and
+found 0 changed nets without edits. The extraction and shift-list rules of
+both rounds became one pattern rule each in ``flow/flow.mk``. Neither
+change has been through a stage run.

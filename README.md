@@ -41,7 +41,9 @@ Commit 6ae5819 adds a second hold round on the ECO's routed database
 met hold at the typical and fast corners in every mode and left -0.072 ns
 on one scan hop at the slow corner, with setup at -0.032 ns and the same
 capacitance pin. That stage has not yet been through a whole run, so the
-figures of this page are `clean-05`'s. signoff/pending holds the slack
+figures of this page are `clean-05`'s. The ECO steps that both rounds share
+were then moved into flow/common.tcl with their commands unchanged, which
+was checked by parsing and by a partial session, not by a run. signoff/pending holds the slack
 and electrical rows with `clean-05`'s figures and the `tool:` row.
 
 Release 1.0 waits for a whole run whose open rows are only `tool:` rows or
@@ -49,6 +51,9 @@ rows that three attempts have missed. The flow changed after `clean-05`,
 so the next whole `make signoff` is the candidate release run.
 
 ## Targets and results of `clean-05`
+
+Every figure in this table comes from run `clean-05` at commit 3745182,
+from the check named in the last column.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
