@@ -109,6 +109,81 @@ set ::routed_setup_moves "unbuffer,sizeup,swap"
 # The shift delay cells keep 0.05 ns, since no miss came from them.
 set ::routed_hold_margin 0.1
 
+# Share of a Liberty slew or capacitance limit that the routed ECOs buffer
+# The detector's history registers drive 500 um nets to the history SRAM.
+# One read 0.29 pF against its 0.30 pF limit on the routed extraction, was
+# left alone by the ECO and read 0.32 pF after the ECO rerouted its
+# neighbours (runs clean-05 and eco-07), so the routed ECOs buffer every net
+# from 0.9 of its limit. On clean-05's routed extraction that is 44 driver
+# pins by capacitance and 30 pins by slew, against 31 and 7 over the limit.
+set ::drv_margin 0.9
+
+# List the nets whose slew or capacitance comes within the margin of the limit
+# The check lists the worst pins of each kind with their limit. The pads'
+# bond pins and the nets of the ports are left out, since their limits are
+# below any board load. The list fails when its last line is still within
+# the margin, since more pins may follow.
+proc drv_nets { report margin } {
+  set count 2000
+  report_check_types -max_slew -max_capacitance -max_count $count -digits 4 > $report
+  set file [open $report]
+  set lines [split [read $file] "\n"]
+  close $file
+  set nets [dict create]
+  set listed 0
+  set last_within 0
+  foreach line $lines {
+    if { [regexp {^\s*$|^Pin\s|^-+$} $line] } continue
+    if { [regexp {^max (slew|capacitance)$} $line] } {
+      if { $listed >= $count && $last_within } {
+        error "$report: more than $count pins within [expr {$margin * 100}]% of their limit"
+      }
+      set listed 0
+      continue
+    }
+    if { ![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+[-0-9.]+ \((VIOLATED|MET)\)$} $line -> name limit value] } {
+      error "$report: unparsed line '$line'"
+    }
+    incr listed
+    set last_within [expr {$value > $margin * $limit}]
+    if { !$last_within } continue
+    if { [string match u_pad_*/pad $name] } continue
+    set pin [get_pins -quiet $name]
+    if { $pin eq "" } continue
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if { [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] } continue
+    dict set nets [$net getName] $net
+  }
+  if { $listed >= $count && $last_within } {
+    error "$report: more than $count pins within [expr {$margin * 100}]% of their limit"
+  }
+  return $nets
+}
+
+# Give each listed net a buffer beside its driver that takes the whole net
+# The nets that come near their limits run long or around the macros.
+proc buffer_drv_nets { nets prefix } {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set cells {}
+  dict for {name net} $nets {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } { set driver $iterm }
+    }
+    if { $driver eq "" } {
+      error "no driver on net $name"
+    }
+    lassign [$driver getAvgXY] ok x y
+    set x [expr {min(max($x, [$core xMin]), [$core xMax]) / double([$block getDefUnits])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax]) / double([$block getDefUnits])}]
+    set cell_name ${prefix}_[llength $cells]
+    lappend cells [insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets $name] -buffer_name $cell_name \
+      -net_name ${cell_name}_net -location [list $x $y]]
+  }
+  return $cells
+}
+
 # Give an instance's hierarchical name without escapes
 proc plain_name { inst } {
   return [string map {\\/ /} [$inst getName]]
@@ -234,6 +309,30 @@ proc record_eco_start { } {
   foreach inst [[ord::get_db_block] getInsts] {
     dict set ::eco_masters [$inst getName] [[$inst getMaster] getName]
   }
+}
+
+# Estimate again every net whose pins changed or moved since the ECO began
+# Legalisation moves the new cells without new estimates: a hold cell put
+# 250 um from its legal place read +0.19 ns of hold at a scan input, and
+# sign-off read -0.072 ns once the cell sat beside the driver (run eco-07).
+# Delays are then computed afresh: after 60 branch cells on the database
+# ahead of the first ECO, the incremental worst slack read -9.061 ns where
+# every setup path read -0.458 ns. Gives the number of nets estimated.
+proc estimate_eco_nets { } {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net getSigType] ni {SIGNAL CLOCK} } continue
+    set name [$net getName]
+    if { [dict exists $::eco_nets $name] && [dict get $::eco_nets $name] eq [net_pins $net] } continue
+    set sta_net [get_nets -quiet $name]
+    if { $sta_net eq "" } {
+      error "net $name has no timing net"
+    }
+    est::estimate_parasitic_net $sta_net
+    incr count
+  }
+  sta::delays_invalid
+  return $count
 }
 
 # Legalise only what an ECO added or resized

@@ -76,51 +76,16 @@ foreach line $shift_lines {
 }
 puts "Shift hold delay cells: $shift_delays of [llength $shift_lines] pins"
 
-# Buffer the nets over their slew or capacitance limit at the driver
-# The routed nets that miss these limits run long or around the macros, so
-# the driver is given a buffer beside it that takes the whole net. The pads'
-# bond pins and the nets of the ports are left out, since their limits are
-# below any board load. Listed against 0.25 pF and 2.2 ns instead of
-# Liberty's limits, 327 nets got a buffer and the ECO's incremental global
-# route stopped on congestion (GRT-0232, run eco-05), so Liberty's limits
-# stay.
-set violators $::env(FLOW_BUILD)/${eco_out}_drv_violators.rpt
-report_check_types -max_slew -max_capacitance -violators > $violators
-set file [open $violators]
-set drv_lines [split [read $file] "\n"]
-close $file
-set drv_nets [dict create]
-foreach line $drv_lines {
-  if { [regexp {^\s*$|^max (slew|capacitance)$|^Pin\s|^-+$} $line] } continue
-  if { ![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)$} $line -> name] } {
-    error "$violators: unparsed line '$line'"
-  }
-  if { [string match u_pad_*/pad $name] } continue
-  set pin [get_pins -quiet $name]
-  if { $pin eq "" } continue
-  set net [[sta::sta_to_db_pin $pin] getNet]
-  if { [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] } continue
-  dict set drv_nets [$net getName] $net
-}
-set core [$block getCoreArea]
-set drv_buffers 0
-set drv_cells {}
-dict for {name net} $drv_nets {
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] } { set driver $iterm }
-  }
-  if { $driver eq "" } {
-    error "no driver on net $name"
-  }
-  lassign [$driver getAvgXY] ok x y
-  set x [expr {min(max($x, [$core xMin]), [$core xMax]) / double([$block getDefUnits])}]
-  set y [expr {min(max($y, [$core yMin]), [$core yMax]) / double([$block getDefUnits])}]
-  set cell_name drv_buffer_$drv_buffers
-  lappend drv_cells [insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets $name] -buffer_name $cell_name \
-    -net_name ${cell_name}_net -location [list $x $y]]
-  incr drv_buffers
-}
+# Buffer the nets near their slew or capacitance limit at the driver
+# The routed nets that come near these limits run long or around the macros,
+# so the driver is given a buffer beside it that takes the whole net. Listed
+# against 0.25 pF and 2.2 ns instead of Liberty's limits, 327 nets got a
+# buffer and the ECO's incremental global route stopped on congestion
+# (GRT-0232, run eco-05), so the list takes each pin's own limit with the
+# margin of the routed ECOs.
+set drv_nets [drv_nets $::env(FLOW_BUILD)/${eco_out}_drv_violators.rpt $::drv_margin]
+set drv_cells [buffer_drv_nets $drv_nets drv_buffer]
+set drv_buffers [llength $drv_cells]
 puts "Slew and capacitance buffers: $drv_buffers"
 
 # Buffer the register clock pins with a slow edge
@@ -156,10 +121,18 @@ repair_timing -setup -setup_margin 0.2 -sequence $::routed_setup_moves
 if { $drv_buffers } {
   unset_dont_touch $drv_cells
 }
-repair_timing -hold -hold_margin $::routed_hold_margin
+# The hold repair keeps 0.1 ns of setup: without a setup margin it put a
+# 0.64 ns delay cell on u_sample_writer/head_index[30], whose path then
+# missed setup by 0.032 ns at sign-off (run eco-07).
+repair_timing -hold -hold_margin $::routed_hold_margin -setup_margin 0.1
 
-# Legalise only what the ECO added or resized
+# Legalise only what the ECO added or resized, and time it again
 legalise_eco_cells "ECO"
+puts "Nets estimated again after legalisation: [estimate_eco_nets]"
+puts "After the ECO's edits, legalised, on the estimate"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
 
 # Route the changed nets again, fill and write
 finish_eco "ECO" $eco_out

@@ -121,11 +121,12 @@ foreach line $shift_lines {
 }
 puts "Shift hold delay cells: $shift_delays of [llength $shift_lines] pins"
 
-# Repair functional hold
-# The hold repair buffers at the endpoint, so it can stop where the
-# endpoint's setup slack is short, such as a register whose D pin also ends
-# a long path.
-repair_timing -hold -hold_margin $::routed_hold_margin -setup_margin $setup_keep
+# Buffer the nets near their slew or capacitance limit at the driver
+# The first ECO's reroute can take a net that it left alone over its limit,
+# so the nets are listed again on this extraction with the same margin.
+set drv_nets [drv_nets $::env(FLOW_BUILD)/${hold_out}_drv_list.rpt $::drv_margin]
+set drv_cells [buffer_drv_nets $drv_nets drv_hold]
+puts "Slew and capacitance buffers: [llength $drv_cells]"
 
 # Give the endpoints under the hold margin, each corner's slack and path pins
 # The pins are kept by name from the endpoint back, because a path found
@@ -144,77 +145,88 @@ proc hold_misses { margin } {
   return $misses
 }
 
-# Delay the branches that the repair left
-# Each miss walks its hold path back from the endpoint and takes the first
-# input pin whose setup slack leaves room for the cell. The delay cell then
-# drives that pin alone, so a long path that leaves the hold path before
-# that pin keeps its slack. Each round times the design again, because one
-# cell can mend several endpoints and a path can need a second cell.
+# Repair hold in passes, each timed again once legalised
+# Each pass repairs hold, delays the branches that the repair left, then
+# legalises what the ECO added and estimates every changed net again, since
+# legalisation can move a new cell far from where the repair put it. A pass
+# follows while an endpoint is under the margin, three at most.
 set branch_delays 0
-set branch_left {}
-for {set round 1} {$round <= 3} {incr round} {
-  set misses [hold_misses $::routed_hold_margin]
-  puts "Hold round $round: [dict size $misses] endpoints under $::routed_hold_margin ns"
-  if { [dict size $misses] == 0 } break
-  set delayed [dict create]
+for {set pass 1} {$pass <= 3} {incr pass} {
+  # Repair functional hold
+  # The hold repair buffers at the endpoint, so it can stop where the
+  # endpoint's setup slack is short, such as a register whose D pin also ends
+  # a long path.
+  repair_timing -hold -hold_margin $::routed_hold_margin -setup_margin $setup_keep
+
+  # Delay the branches that the repair left
+  # Each miss walks its hold path back from the endpoint and takes the first
+  # input pin whose setup slack leaves room for the cell. The delay cell then
+  # drives that pin alone, so a long path that leaves the hold path before
+  # that pin keeps its slack. Each round times the design again, because one
+  # cell can mend several endpoints and a path can need a second cell.
   set branch_left {}
-  dict for {name by_corner} $misses {
-    set needed [dict create fast 0.0 slow 0.0]
-    set worst {}
-    set worst_slack 1e6
-    dict for {corner found} $by_corner {
-      lassign $found slack pins
-      dict set needed $corner [expr {$::routed_hold_margin - $slack}]
-      if { $slack < $worst_slack } {
-        set worst_slack $slack
-        set worst $pins
+  for {set round 1} {$round <= 3} {incr round} {
+    set misses [hold_misses $::routed_hold_margin]
+    puts "Hold round $round: [dict size $misses] endpoints under $::routed_hold_margin ns"
+    if { [dict size $misses] == 0 } break
+    set delayed [dict create]
+    set branch_left {}
+    dict for {name by_corner} $misses {
+      set needed [dict create fast 0.0 slow 0.0]
+      set worst {}
+      set worst_slack 1e6
+      dict for {corner found} $by_corner {
+        lassign $found slack pins
+        dict set needed $corner [expr {$::routed_hold_margin - $slack}]
+        if { $slack < $worst_slack } {
+          set worst_slack $slack
+          set worst $pins
+        }
       }
-    }
-    set cell [pick_delay_cell $needed]
-    set target ""
-    foreach pin_name [lrange $worst 0 end-1] {
-      set pin [get_pins -quiet $pin_name]
-      if { $pin eq "" || ![$pin is_load] } continue
-      if { [dict exists $delayed $pin_name] } {
-        set target skip
-        break
+      set cell [pick_delay_cell $needed]
+      set target ""
+      foreach pin_name [lrange $worst 0 end-1] {
+        set pin [get_pins -quiet $pin_name]
+        if { $pin eq "" || ![$pin is_load] } continue
+        if { [dict exists $delayed $pin_name] } {
+          set target skip
+          break
+        }
+        if { [has_room $pin $cell] } {
+          set target $pin
+          break
+        }
       }
-      if { [has_room $pin $cell] } {
-        set target $pin
-        break
+      if { $target eq "skip" } continue
+      if { $target eq "" } {
+        lappend branch_left $name
+        continue
       }
+      dict set delayed [get_full_name $target] 1
+      set cell_name hold_branch_$branch_delays
+      puts [format "Hold: %s ahead of %s for %s, %.3f ns of setup" $cell [get_full_name $target] $name [setup_slack $target]]
+      buffer_loads $cell $cell_name ${cell_name}_net [list [sta::sta_to_db_pin $target]]
+      incr branch_delays
     }
-    if { $target eq "skip" } continue
-    if { $target eq "" } {
-      lappend branch_left $name
-      continue
-    }
-    dict set delayed [get_full_name $target] 1
-    set cell_name hold_branch_$branch_delays
-    puts [format "Hold: %s ahead of %s for %s, %.3f ns of setup" $cell [get_full_name $target] $name [setup_slack $target]]
-    buffer_loads $cell $cell_name ${cell_name}_net [list [sta::sta_to_db_pin $target]]
-    incr branch_delays
+    puts "Hold round $round: [dict size $delayed] delay cells, [llength $branch_left] endpoints without room"
+    if { [dict size $delayed] == 0 } break
   }
-  puts "Hold round $round: [dict size $delayed] delay cells, [llength $branch_left] endpoints without room"
-  if { [dict size $delayed] == 0 } break
-}
-puts "Branch delay cells: $branch_delays"
-foreach name $branch_left {
-  puts "Hold: $name has no pin with room on its hold path"
-}
+  puts "Branch delay cells: $branch_delays"
+  foreach name $branch_left {
+    puts "Hold: $name has no pin with room on its hold path"
+  }
 
-# Time the design afresh before the report
-# After 60 branch cells on the database ahead of the first ECO, the
-# incremental worst slack read -9.061 ns where every setup path read
-# -0.458 ns, so every delay is computed again here.
-sta::delays_invalid
-puts "After the hold edits, on the estimate"
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-report_tns -digits 3
-
-# Legalise only what the hold ECO added or resized
-legalise_eco_cells "hold ECO"
+  # Legalise only what the hold ECO added or resized, and time it again
+  legalise_eco_cells "hold ECO"
+  puts "Pass $pass: nets estimated again after legalisation: [estimate_eco_nets]"
+  puts "Pass $pass: after the hold edits, legalised, on the estimate"
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  report_tns -digits 3
+  set left [dict size [hold_misses $::routed_hold_margin]]
+  puts "Pass $pass: $left endpoints under $::routed_hold_margin ns"
+  if { $left == 0 } break
+}
 
 # Route the changed nets again, fill and write
 finish_eco "Hold ECO" $hold_out
