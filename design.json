@@ -55,6 +55,7 @@
     "top": "caracara_tb",
     "files": [
       "tb/output_hold_check.sv",
+      "tb/bist_output_check.sv",
       "tb/caracara_tb.sv"
     ],
     "inc": [],

@@ -252,11 +252,12 @@ data pin, and leaves out the clock latency of both ends.
      - ``set_max_delay`` one core period to ``bist_done`` and ``bist_fail``
      - Both are static once a march ends, and no board samples them against
        ``clk``.
-     - Open, see below
+     - The *BIST output check* of the chip testbench on both pins, in every
+       bench run
    * - F14
      - ``set_false_path -hold`` to ``bist_done`` and ``bist_fail``
      - As F13
-     - Open, see below
+     - As F13
    * - F15
      - ``set_max_delay`` one core period from ``scan_in[3:0]``
      - ``scan_in`` is read only while ``scan_en`` is 1, which these modes
@@ -336,18 +337,36 @@ and the check asks for the three that the path needs. In run ``clean-02``
 the worst output setup slack in ``func`` was 1.49 ns at ``fe_band[1]`` at the
 slow corner.
 
+Check of the BIST pins
+----------------------
+
+F13 and F14 rest on the BIST pins moving only where a march starts or ends.
+An accepted start and a chip reset clear both pins. At the end of a march,
+which takes at least 10,240 ``clk`` cycles, ``bist_done`` rises and
+``bist_fail`` takes its value in the same cycle, and both then hold until the
+next accepted start (*Caracara-CSR specification*, section Memory test, and
+*Caracara-CSR integration notes*, section BIST and scan protocol). The *BIST
+output check* of the chip testbench watches both pads and raises an error when
+one of these rules is broken:
+
+* ``bist_fail`` changes in a time step in which ``bist_done`` does not, or is
+  high while ``bist_done`` is low.
+* ``bist_done`` rises less than 10,240 cycles after its last fall or a chip
+  reset.
+* Either pin holds a value for less than two ``clk`` cycles.
+
+Two cycles are enough because a value may reach the pad as late as one period
+after its edge and, with no hold check, the next value as early as its own
+edge, so the pad shows every value for at least one whole period. A chip
+reset counts as a long hold, as in the *Output hold check*. With the check in
+place the bench passed all 10 runs on the RTL. The gate-level simulation runs
+the same check but has not yet been run with it.
+
 Open items
 ----------
 
 These exceptions inside one clock have no testbench assertion or proof.
 
-* F13 and F14 (``bist_done``, ``bist_fail``). The ``bist`` run of the chip
-  testbench checks both pins at the end of a march, during the sweep that
-  follows and after a refused start (for example ``bist: bist_done fell
-  during the sweep`` and ``bist: bist_done fell on a refused start``), but
-  no assertion watches them between those checks. The claim that they are
-  static rests on the controller, which writes them only at the start and
-  at the end of a march.
 * F17 and F18 (``scan_out`` in normal operation). Nothing checks that
   ``scan_out`` is unused while ``scan_en`` is 0. This rests on the board,
   which must not use ``scan_out`` in normal operation.

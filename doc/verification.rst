@@ -69,8 +69,13 @@ Checks in every run
 ``output_hold_check`` watches ``irq``, ``fe_band`` and ``fe_atten`` and raises
 ``$error`` when one of them holds a value for less than three ``clk`` cycles.
 This is the proof behind their three-cycle timing paths. A chip reset counts
-as a long hold of the reset value. A watchdog ends a run that stops making
-progress with ``BENCH FAIL``.
+as a long hold of the reset value. ``bist_output_check`` watches
+``bist_done`` and ``bist_fail`` and raises ``$error`` when either pin moves
+other than where a march starts or ends, by the rules in *Caracara-CSR timing
+constraints*, section Check of the BIST pins. It backs the exceptions F13 and
+F14 there. Verilator stops a run at its first ``$error``, so the run ends
+without ``BENCH PASS``. A watchdog ends a run that stops making progress with
+``BENCH FAIL``.
 
 The SRAM macros are simulated by the models in ``tb/sram_models.sv``, named in
 their ``[[macro]]`` entries together with the kit's behavioural cores
@@ -331,6 +336,45 @@ detail that the specification leaves open, as listed below.
    * - control
      - ``adc_capture``, ``word_valid`` without reset
      - as for ``word_valid`` stuck at 1
+
+Failure test of the BIST output check
+-------------------------------------
+
+``bist_output_check`` was seen to fail on a copy of the testbench that forces
+one glitch onto a pin with ``force`` and ``release``. The glitch comes 1,000
+cycles after ``bist_done`` rises in the ``bist`` run, and 100 cycles after it
+in the ``bist_fault`` run, so that it falls before that run's chip reset. The
+copy was built as the sign-off command builds the bench, by the command in
+``build/signoff/bench/bench/build.log.cmd``. Every glitched run stopped at the
+error given in the table with exit code 1, and the copy without a glitch
+passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Glitch
+     - First error
+   * - ``bist``
+     - ``bist_fail`` high for one cycle
+     - ``bist_fail changed to 1 without bist_done``
+   * - ``bist``
+     - ``bist_done`` low for one cycle
+     - ``bist_done changed to 1 after 8.474 ns, less than two clk cycles``
+   * - ``bist``
+     - ``bist_done`` low for three cycles
+     - ``bist_done rose 25.422 ns after the march start, less than one march
+       of 10,240 clk cycles``
+   * - ``bist_fault``
+     - ``bist_fail`` low for one cycle
+     - ``bist_fail changed to 0 without bist_done``
+   * - ``bist_fault``
+     - ``bist_done`` low for three cycles
+     - ``bist_fail is high while bist_done is low``
+
+The ``bist`` run with the ``bist_fail`` glitch printed::
+
+    [429250000] %Error: bist_output_check.sv:76: Assertion failed in caracara_tb.u_bist_pins: caracara_tb.u_bist_pins: bist_fail changed to 1 without bist_done
 
 Running
 -------

@@ -121,6 +121,9 @@ module caracara_tb;
     output_hold_check u_hold_fe_band  (.period_ns(period_ns), .rst_n(rst_n), .value(fe_band));
     output_hold_check u_hold_fe_atten (.period_ns(period_ns), .rst_n(rst_n), .value(fe_atten));
 
+    // BIST pins move only where a march starts or ends
+    bist_output_check u_bist_pins (.period_ns(period_ns), .rst_n(rst_n), .done(bist_done), .fail(bist_fail));
+
     // Run settings
     string test_name = "";
     string case_folder = "tests/cases";
