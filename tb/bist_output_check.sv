@@ -65,14 +65,15 @@ module bist_output_check (
         end
     end
 
-    // Judge the pair half a cycle after a pin moves, so that the other pin's
-    // change in the same time step has been seen whichever came first
+    // Judge the pair half a cycle after a pin moves
+    // The two pins may reach their pads apart by the netlist's delays, so a
+    // bist_done change within half a cycle either side counts as the same edge.
     always @(done or fail) begin
         if (armed && rst_n === 1'b1) begin
             moved = $realtime;
             #(0.5 * period_ns);
             if (reset_time < moved) begin
-                if (fail_changed == moved && done_changed != moved) begin
+                if (fail_changed == moved && (done_changed < moved - 0.5 * period_ns || done_changed > moved + 0.5 * period_ns)) begin
                     $error("%m: bist_fail changed to %b without bist_done", fail);
                 end
                 if (fail === 1'b1 && done !== 1'b1) begin
