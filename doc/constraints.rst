@@ -349,8 +349,9 @@ next accepted start (*Caracara-CSR specification*, section Memory test, and
 output check* of the chip testbench watches both pads and raises an error when
 one of these rules is broken:
 
-* ``bist_fail`` changes in a time step in which ``bist_done`` does not, or is
-  high while ``bist_done`` is low.
+* ``bist_fail`` changes more than half a ``clk`` cycle away from a change of
+  ``bist_done``, or is high while ``bist_done`` is low. The half cycle allows
+  for the netlist's delays between the two pads.
 * ``bist_done`` rises less than 10,240 cycles after its last fall or a chip
   reset.
 * Either pin holds a value for less than two ``clk`` cycles.

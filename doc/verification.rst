@@ -342,12 +342,12 @@ Failure test of the BIST output check
 
 ``bist_output_check`` was seen to fail on a copy of the testbench that forces
 one glitch onto a pin with ``force`` and ``release``. The glitch comes 1,000
-cycles after ``bist_done`` rises in the ``bist`` run, and 100 cycles after it
-in the ``bist_fault`` run, so that it falls before that run's chip reset. The
-copy was built as the sign-off command builds the bench, by the command in
-``build/signoff/bench/bench/build.log.cmd``. Every glitched run stopped at the
-error given in the table with exit code 1, and the copy without a glitch
-passed.
+cycles after the first rise of ``bist_done`` in the ``bist`` run, and 100
+cycles after it in the ``bist_fault`` run, so that it falls before that run's
+chip reset. The copy was built as the sign-off command builds the bench, by
+the command in ``build/signoff/bench/bench/build.log.cmd``. On the check with
+the half-cycle pairing window, every glitched run stopped at the error given
+in the table with exit code 1, and the copy without a glitch passed.
 
 .. list-table::
    :header-rows: 1
@@ -356,7 +356,7 @@ passed.
      - Glitch
      - First error
    * - ``bist``
-     - ``bist_fail`` high for one cycle
+     - ``bist_fail`` inverted for one cycle
      - ``bist_fail changed to 1 without bist_done``
    * - ``bist``
      - ``bist_done`` low for one cycle
@@ -366,15 +366,20 @@ passed.
      - ``bist_done rose 25.422 ns after the march start, less than one march
        of 10,240 clk cycles``
    * - ``bist_fault``
-     - ``bist_fail`` low for one cycle
-     - ``bist_fail changed to 0 without bist_done``
+     - ``bist_fail`` inverted for one cycle
+     - ``bist_fail changed to 1 without bist_done``
    * - ``bist_fault``
      - ``bist_done`` low for three cycles
-     - ``bist_fail is high while bist_done is low``
+     - ``bist_done rose 25.422 ns after the march start, less than one march
+       of 10,240 clk cycles``
 
 The ``bist`` run with the ``bist_fail`` glitch printed::
 
-    [429250000] %Error: bist_output_check.sv:76: Assertion failed in caracara_tb.u_bist_pins: caracara_tb.u_bist_pins: bist_fail changed to 1 without bist_done
+    [429250000] %Error: bist_output_check.sv:77: Assertion failed in caracara_tb.u_bist_pins: caracara_tb.u_bist_pins: bist_fail changed to 1 without bist_done
+
+The copy is not committed. A Verilator error limit above one lets a run go on
+after the error and end with ``BENCH PASS``, so the bench must keep the
+default limit, which it does.
 
 Running
 -------
