@@ -121,12 +121,12 @@ foreach line $shift_lines {
 }
 puts "Shift hold delay cells: $shift_delays of [llength $shift_lines] pins"
 
-# Buffer the nets near their slew or capacitance limit at the driver
+# Share of the slew and capacitance limits that this stage buffers
 # The first ECO's reroute can take a net that it left alone over its limit,
-# so the nets are listed again on this extraction with the same margin.
-set drv_nets [drv_nets $::env(FLOW_BUILD)/${hold_out}_drv_list.rpt $::drv_margin]
-set drv_cells [buffer_drv_nets $drv_nets drv_hold]
-puts "Slew and capacitance buffers: [llength $drv_cells]"
+# so the nets are listed again on this extraction. This stage's own reroute
+# took an untouched 500 um net from 0.2685 to 0.3228 pF against 0.30 pF
+# (his_din[94], run eco-08), so it buffers from 0.8 of the limit.
+set hold_drv_margin 0.8
 
 # Give the endpoints under the hold margin, each corner's slack and path pins
 # The pins are kept by name from the endpoint back, because a path found
@@ -146,12 +146,18 @@ proc hold_misses { margin } {
 }
 
 # Repair hold in passes, each timed again once legalised
-# Each pass repairs hold, delays the branches that the repair left, then
-# legalises what the ECO added and estimates every changed net again, since
-# legalisation can move a new cell far from where the repair put it. A pass
-# follows while an endpoint is under the margin, three at most.
+# Each pass buffers the nets near their limits, repairs hold, delays the
+# branches that the repair left, then legalises what the ECO added and
+# estimates every changed net again, since legalisation can move a new cell
+# far from where the repair put it. A pass follows while an endpoint is under
+# the hold margin or a net is near its limits, three at most.
 set branch_delays 0
 for {set pass 1} {$pass <= 3} {incr pass} {
+  # Buffer the nets near their limits at the driver
+  set drv_nets [drv_nets $::env(FLOW_BUILD)/${hold_out}_drv_list_$pass.rpt $hold_drv_margin]
+  set drv_cells [buffer_drv_nets $drv_nets drv_hold_$pass]
+  puts "Pass $pass: slew and capacitance buffers: [llength $drv_cells]"
+
   # Repair functional hold
   # The hold repair buffers at the endpoint, so it can stop where the
   # endpoint's setup slack is short, such as a register whose D pin also ends
@@ -224,8 +230,9 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   report_worst_slack -min -digits 3
   report_tns -digits 3
   set left [dict size [hold_misses $::routed_hold_margin]]
-  puts "Pass $pass: $left endpoints under $::routed_hold_margin ns"
-  if { $left == 0 } break
+  set drv_left [dict size [drv_nets $::env(FLOW_BUILD)/${hold_out}_drv_left_$pass.rpt $hold_drv_margin]]
+  puts "Pass $pass: $left endpoints under $::routed_hold_margin ns, $drv_left nets near their limits"
+  if { $left == 0 && $drv_left == 0 } break
 }
 
 # Route the changed nets again, fill and write

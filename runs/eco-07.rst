@@ -9,7 +9,7 @@ The ECO of the whole run at commit 3745182 ended its hold repair at a
     final |       0 |       0 |            0 |    +0.9% |  -0.110 |  -0.602 | u_core/u_sample_writer/head_iq[44]$_DFF_PN0_/D
     [WARNING RSZ-0064] Unable to repair all hold checks within margin.
 
-Commit 4ae215f adds stage 6_7_hold (``flow/eco_hold.tcl``) between the
+Commit 6ae5819 adds stage 6_7_hold (``flow/eco_hold.tcl``) between the
 ECO and the final stage. It reads the ECO's database with its own
 extraction and estimates the nets that it changes from placement, as the
 ECO does. It puts a delay cell ahead of each input that misses hold in
