@@ -233,3 +233,21 @@ tree, clocks are ideal and parasitics are estimated from placement.
      - n/a
      - 0 router, 0 antenna; DRC not run
      - 1.142 with fill excluded
+   * - ``eco-08``
+     - 5aeed15 on clean-05's routed database
+     - both ECOs again, final, GDS, whole ``signoff run``: SIGNOFF FAIL, 26 checks passed (slack only on its stale pending row, one capacitance pin), every own check passed
+     - +0.024
+     - 0
+     - +0.057 (shift, fast)
+     - 0
+     - 0 router, 0 antenna, 0 DRC
+     - 1.143 with fill excluded
+   * - ``eco-09``
+     - 9637c3c on eco-08's ECO database
+     - hold stage with a capacitance margin of 0.8, final, GDS; signoff run --only timing
+     - +0.034
+     - 0
+     - +0.058 (shift, fast)
+     - n/a
+     - 0 router, 0 antenna; DRC not run
+     - 1.144 with fill excluded
