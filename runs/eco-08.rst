@@ -46,9 +46,12 @@ Procedure
 The routed stages of clean-05 (``6_5_route.odb``, its extraction and its
 shift list, and every earlier stage) were copied into a build folder of a
 clean checkout of 5aeed15 and given new dates, so that ``make signoff
-NUM_CORES=10 SIGNOFF_JOBS=10`` started at the ECO. The stages before the ECO
-have the same inputs at 3745182 and 5aeed15 apart from ``flow/common.tcl``,
-whose new procedures they do not call. HOME was empty. The run ended with
+NUM_CORES=10 SIGNOFF_JOBS=10`` started at the ECO. The stages before the
+ECO, the routed extraction and the shift list have the same inputs at
+3745182 and 5aeed15, apart from ``flow/common.tcl``, which only gained
+procedures that they do not call, and the make rules of the extraction and
+the shift list, which became pattern rules with the same commands. HOME
+was empty. The run ended with
 the whole ``signoff run`` with ``--record``, the own checks, the reports and
 the views. The whole ``make signoff`` took 3 h 41 min on 10 threads.
 
