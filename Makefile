@@ -40,15 +40,17 @@ early: $(FLOW_BUILD)/5_place.odb
 
 # Continuous integration
 # The flow chain runs beside the three signoff runs that need only the
-# sources. The counts are pinned to fit a 15-core runner: 6 threads for the
+# sources. The counts are pinned to fit a 15-core runner: 7 threads for the
 # flow, or for early and check_floorplan once it has placed, and 8 signoff
-# jobs shared by bench, coverage and mutants.
+# jobs shared by bench, coverage and mutants. Mutants and the flow chain
+# are the two long parts (1,375 s and 1,297 s at 4 jobs and 6 threads), so
+# they get the most.
 CI_LOGS = $(CARACARA_ROOT)/build/ci
 CI_PARTS = bench coverage mutants place early check_floorplan
-CI_ARGS_bench = SIGNOFF_JOBS=2
-CI_ARGS_coverage = SIGNOFF_JOBS=2
-CI_ARGS_mutants = SIGNOFF_JOBS=4
-CI_ARGS_place = NUM_CORES=6
+CI_ARGS_bench = SIGNOFF_JOBS=1
+CI_ARGS_coverage = SIGNOFF_JOBS=1
+CI_ARGS_mutants = SIGNOFF_JOBS=6
+CI_ARGS_place = NUM_CORES=7
 CI_ARGS_early = SIGNOFF_JOBS=4
 CI_ARGS_check_floorplan = NUM_CORES=2
 
