@@ -103,9 +103,11 @@ The test command, which continuous integration runs, is:
 It runs the sign-off command's lock, design and bench checks, coverage and
 mutants beside the flow through global placement, `signoff run --early` on
 the placed database and the floorplan check, each part with its own log in
-build/ci/ and its thread count pinned for a 15-core machine. The landing
-run of commit 68876bc passed in 2,134 s (36 min), against an aim of 20
-min, which is not met. Placement is the longest part, at 6 threads.
+build/ci/ and its thread count pinned for a 15-core machine. A run from a
+clean clone of commit c942ddd with an empty HOME passed in 1,306 s (21.8 min),
+against an aim of 20 min, which is not met. The flow chain through
+placement and the early check (1,306 s) and mutants (1,166 s) are the long
+parts. The landing run of commit 68876bc took 2,134 s.
 
 `make model` runs the reference model's self-checks and writes the bench
 cases in tests/cases/.
