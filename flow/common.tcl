@@ -109,15 +109,6 @@ set ::routed_setup_moves "unbuffer,sizeup,swap"
 # The shift delay cells keep 0.05 ns, since no miss came from them.
 set ::routed_hold_margin 0.1
 
-# Share of a Liberty slew or capacitance limit that the routed ECOs buffer
-# The detector's history registers drive 500 um nets to the history SRAM.
-# One read 0.29 pF against its 0.30 pF limit on the routed extraction, was
-# left alone by the ECO and read 0.32 pF after the ECO rerouted its
-# neighbours (runs clean-05 and eco-07), so the routed ECOs buffer every net
-# from 0.9 of its limit. On clean-05's routed extraction that is 44 driver
-# pins by capacitance and 30 pins by slew, against 31 and 7 over the limit.
-set ::drv_margin 0.9
-
 # List the nets whose slew or capacitance comes within the margin of the limit
 # The check lists the worst pins of each kind with their limit. The pads'
 # bond pins and the nets of the ports are left out, since their limits are

@@ -82,8 +82,17 @@ puts "Shift hold delay cells: $shift_delays of [llength $shift_lines] pins"
 # against 0.25 pF and 2.2 ns instead of Liberty's limits, 327 nets got a
 # buffer and the ECO's incremental global route stopped on congestion
 # (GRT-0232, run eco-05), so the list takes each pin's own limit with the
-# margin of the routed ECOs.
-set drv_nets [drv_nets $::env(FLOW_BUILD)/${eco_out}_drv_violators.rpt $::drv_margin]
+# margin below.
+#
+# The detector's history registers drive 500 um nets to the history SRAM.
+# One read 0.29 pF against its 0.30 pF limit on the routed extraction, was
+# left alone and read 0.32 pF after this ECO rerouted its neighbours (runs
+# clean-05 and eco-07), so nets are buffered from 0.9 of their limit. On
+# clean-05's routed extraction that is 44 driver pins by capacitance and 30
+# pins by slew, against 31 and 7 over the limit. The hold stage after this
+# one lists the nets again with a margin of its own.
+set drv_margin 0.9
+set drv_nets [drv_nets $::env(FLOW_BUILD)/${eco_out}_drv_violators.rpt $drv_margin]
 set drv_cells [buffer_drv_nets $drv_nets drv_buffer]
 set drv_buffers [llength $drv_cells]
 puts "Slew and capacitance buffers: $drv_buffers"

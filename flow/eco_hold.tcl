@@ -152,9 +152,9 @@ proc hold_misses { margin } {
 # far from where the repair put it. A pass follows while an endpoint is under
 # the hold margin or a net is near its limits, three at most.
 set branch_delays 0
+set drv_nets [drv_nets $::env(FLOW_BUILD)/${hold_out}_drv_list_0.rpt $hold_drv_margin]
 for {set pass 1} {$pass <= 3} {incr pass} {
   # Buffer the nets near their limits at the driver
-  set drv_nets [drv_nets $::env(FLOW_BUILD)/${hold_out}_drv_list_$pass.rpt $hold_drv_margin]
   set drv_cells [buffer_drv_nets $drv_nets drv_hold_$pass]
   puts "Pass $pass: slew and capacitance buffers: [llength $drv_cells]"
 
@@ -230,9 +230,9 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   report_worst_slack -min -digits 3
   report_tns -digits 3
   set left [dict size [hold_misses $::routed_hold_margin]]
-  set drv_left [dict size [drv_nets $::env(FLOW_BUILD)/${hold_out}_drv_left_$pass.rpt $hold_drv_margin]]
-  puts "Pass $pass: $left endpoints under $::routed_hold_margin ns, $drv_left nets near their limits"
-  if { $left == 0 && $drv_left == 0 } break
+  set drv_nets [drv_nets $::env(FLOW_BUILD)/${hold_out}_drv_list_$pass.rpt $hold_drv_margin]
+  puts "Pass $pass: $left endpoints under $::routed_hold_margin ns, [dict size $drv_nets] nets near their limits"
+  if { $left == 0 && [dict size $drv_nets] == 0 } break
 }
 
 # Route the changed nets again, fill and write

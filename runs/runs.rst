@@ -251,3 +251,12 @@ tree, clocks are ideal and parasitics are estimated from placement.
      - n/a
      - 0 router, 0 antenna; DRC not run
      - 1.144 with fill excluded
+   * - ``ci-01``
+     - 42d1be6 and c942ddd
+     - ``.ci/run`` from a clean clone, empty HOME: CI PASS in 1,375 s and 1,306 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

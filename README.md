@@ -104,7 +104,7 @@ It runs the sign-off command's lock, design and bench checks, coverage and
 mutants beside the flow through global placement, `signoff run --early` on
 the placed database and the floorplan check, each part with its own log in
 build/ci/ and its thread count pinned for a 15-core machine. A run from a
-clean clone of commit c942ddd with an empty HOME passed in 1,306 s (21.8 min),
+clean clone of commit c942ddd with an empty HOME passed in 1,306 s (21.8 min, run `ci-01`),
 against an aim of 20 min, which is not met. The flow chain through
 placement and the early check (1,306 s) and mutants (1,166 s) are the long
 parts. The landing run of commit 68876bc took 2,134 s.
