@@ -13,7 +13,7 @@ Timing budgets.
 
 No exception is a blanket one. Every ``set_false_path`` removes only the
 hold check, and every one of them, like every ``set_max_delay``, names its
-clocks or its ports. In run ``clean-02`` the sign-off exceptions check
+clocks or its ports. In run ``clean-06`` the sign-off exceptions check
 counted 26, found none without a reason and none that matches no path, and
 reported no blanket exception.
 
@@ -263,7 +263,7 @@ data pin, and leaves out the clock latency of both ends.
      - ``scan_in`` is read only while ``scan_en`` is 1, which these modes
        hold at 0.
      - The sign-off equivalence check, which proves the next state of every
-       register (7,822 of 7,822 in run ``clean-02``) equal to the
+       register (7,825 of 7,825 in run ``clean-06``) equal to the
        synthesised netlist's with ``scan_en`` and ``test_mode`` at 0, so
        ``scan_in`` reaches no register
    * - F16
@@ -329,12 +329,12 @@ names them as the ones that it cannot prove itself. The *Output hold check*
 watches ``irq``, ``fe_band`` and ``fe_atten`` at the pads and raises an
 error when any of them holds a value for less than three ``clk`` cycles,
 counting a chip reset as a long hold of the reset value. It runs in every
-bench run. In run ``clean-02`` the bench passed all 10 runs on the RTL and
+bench run. In run ``clean-06`` the bench passed all 10 runs on the RTL and
 the gate-level simulation passed 20 of 20 runs on the synthesised and final
 netlists. The specification gives each value at least four cycles
 (*Caracara-CSR specification*, section Front-end changes between strips),
-and the check asks for the three that the path needs. In run ``clean-02``
-the worst output setup slack in ``func`` was 1.49 ns at ``fe_band[1]`` at the
+and the check asks for the three that the path needs. In run ``clean-06``
+the worst output setup slack in ``func`` was 1.195 ns at ``fe_band[1]`` at the
 slow corner.
 
 Check of the BIST pins
@@ -360,8 +360,9 @@ Two cycles are enough because a value may reach the pad as late as one period
 after its edge and, with no hold check, the next value as early as its own
 edge, so the pad shows every value for at least one whole period. A chip
 reset counts as a long hold, as in the *Output hold check*. With the check in
-place the bench passed all 10 runs on the RTL. The gate-level simulation runs
-the same check but has not yet been run with it.
+place the bench passed all 10 runs on the RTL, and in run ``clean-06`` the
+gate-level simulation passed all 20 runs on the synthesised and final
+netlists with the same check.
 
 Open items
 ----------

@@ -98,7 +98,7 @@ Data for 1 is the inverse in each case. A macro with fewer rows (``u_fft0``,
 depth. The test takes 2 x 10 x 512 = 10,240 operations, plus two idle cycles
 after the BIST enable rises, the compare pipeline, an idle cycle on each side
 of the enable's fall and the crossing of the SPI request. In run
-``clean-05`` the gate-level simulation of the final netlist measured
+``clean-06`` the gate-level simulation of the final netlist measured
 10,248 ``clk`` cycles from the end of the start frame to the rise of
 ``bist_done`` (86.8 us at 118 MHz), the same as the RTL and the synthesised
 netlist.
@@ -142,7 +142,7 @@ Scan test
 Four scan chains run from ``scan_in[3:0]`` to ``scan_out[3:0]``, and every
 register of the three clock domains is on one of them. The chains are
 stitched after placement, so their lengths and order belong to one netlist.
-The final netlist of run ``clean-05`` has these chains:
+The final netlist of run ``clean-06`` has these chains:
 
 .. list-table::
    :header-rows: 1
@@ -168,7 +168,7 @@ The final netlist of run ``clean-05`` has these chains:
      - 1,957
      - 0
 
-The 7,825 flops are every register of that netlist. In run ``clean-05`` the
+The 7,825 flops are every register of that netlist. In run ``clean-06`` the
 scan shift check shifted 2,257 cycles at 25 MHz through the final netlist,
 and every bit came out as it was shifted in, after as many cycles as its
 chain has flops. A lockup latch adds no shift cycle.
@@ -202,11 +202,10 @@ chain has flops. A lockup latch adds no shift cycle.
      - steady or strobed as in steps 2 and 5, not timed against ``clk``
 
 The ``shift`` constraints time the shift and the capture paths together at
-25 MHz with every register on ``clk``. In run ``clean-05`` the worst setup
-slack in this mode was 16.584 ns at the slow corner. Hold missed by up to
-0.259 ns on 3 endpoints at the slow corner and by up to 0.153 ns on 14 at
-the fast corner, the worst from ``scan_in[1]`` into the SPI slave's
-``miso`` register, and these misses are still open. The scan shift check
+25 MHz with every register on ``clk``. In run ``clean-06`` the worst setup
+slack in this mode was 16.630 ns at the slow corner, and hold met at every
+corner, the worst by 0.057 ns at the fast corner, from ``scan_en`` into a
+detector register. The scan shift check
 tests shifting only, and no capture pattern has been simulated.
 
 A lockup latch (``sg13g2_dllrq_1``, named ``scan_lockup_<chain>_<n>``) is

@@ -631,8 +631,8 @@ keep the delay that the tree was balanced for. TopMetal2 lines
 wider than 5 um that run side by side for over 50 um stay 5 um apart, rings
 included. Supply enters only at the pads. The static drop is at most 3% per
 rail, and DC current density stays within the technology LEF's limits. Run
-clean-02 gives 41.69 mW on the power workload and a static drop of 0.384% on
-VDD and 0.362% on VSS at that power. Both are estimates, because the power is
+clean-06 gives 41.72 mW on the power workload and a static drop of 0.383% on
+VDD and 0.307% on VSS at that power. Both are estimates, because the power is
 taken at the typical corner and the macros' share of it comes from their
 typical Liberty view.
 
@@ -678,7 +678,7 @@ Every macro timing figure is an estimate from the macros' Liberty views,
 slow (1.08 V, 125 C) and fast (1.32 V, -55 C). The kit has no fast macro view
 at -40 C, so the flow times the macros with the -55 C view at the fast corner.
 
-.. list-table:: Run clean-02
+.. list-table:: Run clean-06
    :header-rows: 1
 
    * - Figure
@@ -686,8 +686,8 @@ at -40 C, so the flow times the macros with the -55 C view at the fast corner.
      - Result
    * - setup slack into and out of the macros, func, slow corner
      - at least 0.4 ns
-     - 0.953 ns at ``u_history0`` A_DOUT[54], an estimate from the macros'
+     - 0.831 ns at ``u_samples0`` A_DOUT[28], an estimate from the macros'
        slow Liberty view
    * - hold buffers
      - under 8% of the cell area
-     - 2.57%
+     - 3.87%

@@ -202,7 +202,7 @@ run by its own script.
 Results
 -------
 
-.. list-table:: Run clean-02
+.. list-table:: Run clean-06
    :header-rows: 1
 
    * - Check
@@ -215,10 +215,10 @@ Results
      - 20 of 20 runs pass
      - every run
    * - line coverage
-     - 99.6% (2,030 of 2,038)
+     - 99.6% (2,042 of 2,050)
      - 90%
    * - branch coverage
-     - 98.3% (996 of 1,013)
+     - 98.3% (1,000 of 1,017)
      - 90%
    * - mutants, general draw
      - 26 of 30 (87%)

@@ -260,3 +260,12 @@ tree, clocks are ideal and parasitics are estimated from placement.
      - n/a
      - n/a
      - n/a
+   * - ``clean-06``
+     - 463d4b7, clean clone
+     - whole ``make signoff``, release 1.0 run: SIGNOFF OPEN, 28 passed, open on the ``tool:`` row only
+     - +0.034
+     - 0
+     - +0.057 (shift, fast)
+     - 0
+     - 0 markers, 0 router, 0 antenna
+     - 1.144 with fill excluded

@@ -9,78 +9,70 @@ propagation modes per link with their band edges and maximum usable frequency.
 Configuration and readout go over SPI. The chip is one flat level with nine
 SRAM macros and a 64-pad ring.
 
-<img src="runs/figures/eco-09.png" alt="Final layout of run eco-09" width="360">
+<img src="runs/figures/clean-06.png" alt="Final layout of run clean-06" width="360">
 
-The picture is the final layout of run `eco-09` (see runs/), with the
+The picture is the final layout of run `clean-06` (see runs/), with the
 TopMetal straps hidden: macro rows in the bands of the plan, flush with the
 west and east core edges, seal ring and fill.
 
 ## Status
 
-The design is **not signed off**, and release 1.0 has not been made.
+The design is **not signed off**. Release 1.0 is commit 463d4b7, released
+as not signed off, with one open item whose reason is the sign-off
+command's, not the design's.
 
-The last whole `signoff run` is `eco-08`, on commit 5aeed15. Its build
-took clean-05's routed database (commit 3745182, whose stages before the
-ECO have the same inputs) and ran `make signoff` from the ECO on, with an
-empty HOME: both routed ECOs, the final stage, the sealed and filled GDS,
-the whole `signoff run` with `--record` (runs/signoff.csv), the own checks,
-the reports and the views. It is not a run from a clean checkout. It ended
-**SIGNOFF FAIL** with 26 checks passed. Every timing item met, and `slack`
-failed only because its pending row had nothing left to cover.
-`electrical` was open on one capacitance pin and `routing` on its `tool:`
-row. Every own check passed and all 19 views read back.
+Every figure on this page comes from run `clean-06`: `make signoff
+NUM_CORES=10 SIGNOFF_JOBS=10` from a clean clone of commit 463d4b7 with an
+empty HOME and an empty build folder, every stage from synthesis to the
+sealed and filled GDS, the whole `signoff run` with `--record`
+(runs/signoff.csv), the own checks, the reports and the views. It ended
+**SIGNOFF OPEN** with 28 checks passed and `routing` open on its `tool:`
+row alone. Every slack, electrical, DRC and LVS item passed, every own
+check passed and all 19 views read back.
 
-Run `eco-09` (commit 9637c3c) ran the hold stage again on eco-08's ECO
-database with a capacitance margin of 0.8, and `signoff run --only timing`
-passed every slack and electrical item on it. DRC, LVS and the other
-checks were not run on that database. The slack and electrical rows are
-now out of signoff/pending, which holds only the `tool:` row of
-`routing:top_layer`.
+| Open item | Figure in `clean-06` | Cause | Stands in |
+|---|---|---|---|
+| `routing:top_layer` (`tool:` row) | 40 nets above Metal5, each a signal port on its TopMetal2 bond pad | the item counts port pins, and the ports of a pad-ring chip are its bond pads | the own check `top_layer`: 72,370 routed signal nets, none with a wire or via above Metal5 |
 
-| Class | `clean-05` | `eco-08` | `eco-09` (timing only) | Fix |
-|---|---|---|---|---|
-| Setup, slow corner | -0.026 ns | +0.024 ns | +0.034 ns | the first ECO's hold repair keeps 0.1 ns of setup |
-| Hold, every mode and corner | -0.259 ns (shift, slow) | +0.057 ns (shift, fast) | +0.058 ns | changed nets estimated again after each legalisation, hold repaired in passes |
-| Capacitance | 321 fF, 1 pin | 322.8 fF, 1 pin | met | nets buffered from 0.9 (ECO) and 0.8 (hold stage) of their limits |
-| `routing:top_layer` | `tool:` row | `tool:` row | not run | the own check `top_layer` stands in and passes (72,347 nets, none above Metal5, `eco-08`) |
+| Class | `clean-05` | `clean-06` | Fix |
+|---|---|---|---|
+| Setup, slow corner | -0.026 ns | +0.034 ns | the first ECO's hold repair keeps 0.1 ns of setup |
+| Hold, every mode and corner | -0.259 ns (shift, slow) | +0.057 ns (shift, fast) | changed nets estimated again after each legalisation, hold repaired in passes |
+| Capacitance | 321 fF, 1 pin | met | nets buffered from 0.9 (ECO) and 0.8 (hold stage) of their limits |
 
-Release 1.0 waits for a whole run from a clean checkout whose open rows are
-only `tool:` rows. The next whole `make signoff` at the current commit is
-that candidate.
+## Targets and results of `clean-06`
 
-## Targets and results of `eco-08`
-
-Every figure in this table comes from run `eco-08` at commit 5aeed15, from
-the check named in the last column, except where `eco-09` is named.
+Every figure in this table comes from run `clean-06` at commit 463d4b7, from
+the check named in the last column.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup, slow corner, func and bist | no negative slack | +0.024 ns (`eco-09`: +0.034 ns) | `eco-08` |
-| Hold, every mode and corner | no negative slack | +0.057 ns worst (shift, fast); func +0.110, +0.099, +0.064 ns at slow, typical, fast | `eco-08` |
-| Recovery and removal | no negative slack | met | `eco-08` |
-| Slew, capacitance, fanout | Liberty's limits | 1 capacitance miss (322.8 fF); met in `eco-09` | `eco-08`, `eco-09` |
-| Clock-pin slew at typical | 150 ps | 109 ps | `eco-08` |
-| Port skew and budgets, every mode | the specification's | met | `eco-08` |
-| Global-route overflow | 0 | 0 | `clean-05` (the stages before the ECO) |
-| Router and antenna violations | 0 | 0 and 0 | `eco-08` |
-| DRC | no violation | 0 | `eco-08` |
-| LVS | clean | 24 of 24 items pass | `eco-08` |
-| Equivalence, final to synthesized netlist | proved | passes | `eco-08` |
-| Final netlist against the RTL | proved | passes (7 of 7); 14 of 26,082 compare points rest on 20,000 random cycles | `eco-08` |
-| Clock-domain crossings | every crossing named | 15 of 15 | `eco-08` |
-| Bench on the synthesized and final netlists | passes | 20 of 20 runs | `eco-08` |
-| Power on the workload | reported | 41.7 mW | `eco-08` |
-| Static IR drop | at most 3% per rail | 0.38% | `eco-08` |
-| DC current density | technology LEF limits | worst 43.5% of the limit | `make current_density` in `eco-08` |
-| SRAM-path setup slack | at least 0.4 ns | 0.811 ns at `u_samples0` A_DOUT[28] | `make sram_slack` in `eco-08` |
-| Hold buffers | under 8% of cell area | 3.86% | `make hold_buffers` in `eco-08` |
-| Utilisation | 56% in a square core | 55.56%, core 1,877.28 x 1,878.66 um, die 2,640 um | `make utilisation` in `eco-08` |
-| Scan shift | every chain shifts | 4 chains of 1,956 to 1,957 flops, every bit out as shifted in | `make scan_shift` in `eco-08` |
-| Throughput | at most 2.0 cycles per sample, no drops | 2.0, 0 dropped | `eco-08` bench |
-| FFT, nine passes | under 2,600 cycles | 2,360 | `eco-08` bench |
-| BIST, nine macros | under 20,000 cycles | 10,248 | `eco-08` bench |
-| Coverage | 90% of lines and branches | 99.6% of lines, 98.3% of branches | `eco-08` |
-| Mutants caught | 85% of 30, 70% of 20 in control logic | 26 of 30 (87%), 16 of 20 in control logic (80%) | `eco-08` |
+| Setup, slow corner, func and bist | no negative slack | +0.034 ns | `slack` |
+| Hold, every mode and corner | no negative slack | +0.057 ns worst (shift, fast); func +0.115, +0.093, +0.064 ns at slow, typical, fast | `slack` |
+| Recovery and removal | no negative slack | met | `slack` |
+| Slew, capacitance, fanout | Liberty's limits | met, 0 pins over | `electrical` |
+| Clock-pin slew at typical | 150 ps | 110 ps | `clocks` |
+| Port skew and budgets, every mode | the specification's | met | `clocks`, `constrained` |
+| Global-route overflow | 0 | 0 | flow, global route |
+| Router and antenna violations | 0 | 0 and 0 | `routing`, `antenna` |
+| DRC | no violation | 0 (863 rules and density) | `drc` |
+| LVS | clean | 24 of 24 items pass | `lvs` |
+| Equivalence, final to synthesized netlist | proved | passes (7,825 of 7,825 registers) | `equiv` |
+| Final netlist against the RTL | proved | passes (7 of 7); 7,812 of 7,826 register next states proved, the other 14 rest on 64 random runs of 20,000 cycles with no difference | `rtl` |
+| Clock-domain crossings | every crossing named | 15 of 15 | `crossings` |
+| Bench on the synthesized and final netlists | passes | 20 of 20 runs, with the BIST output check | `gatesim` |
+| Power on the workload | reported | 41.7 mW | `power` |
+| Static IR drop | at most 3% per rail | 0.38% (VDD), 0.31% (VSS) | `ir` |
+| DC current density | technology LEF limits | worst 43.5% of the limit | `make current_density` |
+| SRAM-path setup slack | at least 0.4 ns | 0.831 ns at `u_samples0` A_DOUT[28] | `make sram_slack` |
+| Hold buffers | under 8% of cell area | 3.87% | `make hold_buffers` |
+| Utilisation | 56% in a square core | 55.56%, core 1,877.28 x 1,878.66 um, die 2,640 um | `make utilisation` |
+| Scan shift | every chain shifts | 4 chains of 1,956 to 1,957 flops, every bit out as shifted in | `make scan_shift` |
+| Throughput | at most 2.0 cycles per sample, no drops | 2.0, 0 dropped | `bench` |
+| FFT, nine passes | under 2,600 cycles | 2,360 | `bench` |
+| BIST, nine macros | under 20,000 cycles | 10,248 | `bench` |
+| Coverage | 90% of lines and branches | 99.6% of lines, 98.3% of branches | `coverage` |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | 26 of 30 (87%), 16 of 20 in control logic (80%) | `mutants` |
 
 The outline is fixed at RTL freeze: core 1,877.28 x 1,878.66 um, die
 2,640 um square (6,969,600 um2, a locked goal). The floorplan takes it from
@@ -90,9 +82,33 @@ the flow's settings.
 
 | Criterion | Result | Run |
 |---|---|---|
-| Functional, scan shift and BIST modes close at both corners with the margins | met at sign-off in every mode and corner (setup +0.024 ns, hold +0.057 ns); not yet in a run from a clean checkout | `eco-08`, `eco-09` |
-| Netlist simulation shows BIST passing on all nine macros in under 20,000 cycles | passes, 10,248 cycles, on the synthesized and final netlists | `eco-08` gatesim |
-| The two-mode sweep reports the expected mode delays and MUF | passes against the reference model, RTL and netlists | `eco-08` bench and `make full_sweep` |
+| Functional, scan shift and BIST modes close at both corners with the margins | met at sign-off in every mode and corner (setup +0.034 ns, hold +0.057 ns) | `clean-06` |
+| Netlist simulation shows BIST passing on all nine macros in under 20,000 cycles | passes, 10,248 cycles, on the synthesized and final netlists | `clean-06` gatesim |
+| The two-mode sweep reports the expected mode delays and MUF | passes against the reference model, RTL and netlists | `clean-06` bench and `make full_sweep` |
+
+## Release 1.0
+
+Release 1.0 is commit 463d4b7, the commit of run `clean-06`. Its flow, RTL,
+constraints, testbench and sign-off inputs are those of the run. The
+commits after it add the run's records and documents and put the run's
+figures into the reason of the pending row, which changes no check. The release is
+**not signed off**: the verdict is SIGNOFF OPEN, 28 checks passed, with
+`routing:top_layer` open on its `tool:` row and the own check `top_layer`
+passing in its place. The README figures above were compared with the run's
+report and are its figures.
+
+Open at release:
+
+* `routing:top_layer`, the `tool:` row above.
+* Two groups of exceptions inside one clock have no testbench assertion or
+  proof and rest on the board and the tester program: `scan_out` in normal
+  operation (F17, F18) and the functional pins in shift (H1 to H4), listed
+  in *Caracara-CSR timing constraints*, section Open items.
+* The Liberty models cover the func mode only, and the slow and fast SPEF
+  give their scale in the C_UNIT header (1.12 PF, 0.88 PF).
+* 56 of the 64 bond wires of the assumed QFN-64 package are over 2.5 mm, so
+  the package must be confirmed with the assembly house.
+* CI takes about 20 min against an aim of 20 (see below).
 
 ## Building and testing
 
@@ -107,19 +123,20 @@ build/ci/ and its thread count pinned for a 15-core machine. A run from a
 clean clone of commit c942ddd with an empty HOME passed in 1,306 s (21.8 min, run `ci-01`),
 against an aim of 20 min, which is not met. The flow chain through
 placement and the early check (1,306 s) and mutants (1,166 s) are the long
-parts. The landing run of commit 68876bc took 2,134 s.
+parts. The landing run of commit 463d4b7 took 1,207 s (20.1 min).
 
 `make model` runs the reference model's self-checks and writes the bench
 cases in tests/cases/.
 
 `make signoff` runs every stage to the sealed and filled GDS (clock tree,
 shift-mode hold repair, global and detailed routing, the timing ECO, a
-second hold round, fill, seal ring), the whole `signoff run` with `--record`, the project's own
-checks (`make checks`), the flow's clock and timing report of each mode
-(`make report`) and the hand-off views (`make views`). From a clean
-checkout it took 5 h 28 min on 10 threads (run `clean-05`, before the
-second hold round was added), of which the sign-off run took about 2 h.
-From the ECO on it took 3 h 41 min (run `eco-08`).
+second hold round, fill, seal ring), the whole `signoff run` with
+`--record`, the project's own checks (`make checks`), the flow's clock and
+timing report of each mode (`make report`) and the hand-off views (`make
+views`). From a clean checkout it took 5 h 34 min on 10 threads (run
+`clean-06`): 1 h 32 min to the end of detailed routing, 1 h 46 min for the
+ECO and the hold stage, 1 h 50 min for the sign-off run and 19 min for the
+own checks, reports and views.
 
 `make picture` draws the final layout and `make bond-diagram` the bond
 diagram.
@@ -134,10 +151,10 @@ diagram, and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 | Item | Where | State |
 |---|---|---|
-| GDS with seal ring and fill, LEF, Liberty of each corner, final netlist, SPEF of each corner, SDC of each mode | `make views` into build/views/ | built and read back from `eco-08`'s final database by its `make signoff` (19 of 19 views); not signed off. The Liberty models cover func only, and the slow and fast SPEF carry their scale in the C_UNIT header (1.12 PF, 0.88 PF) |
+| GDS with seal ring and fill, LEF, Liberty of each corner, final netlist, SPEF of each corner, SDC of each mode | `make views` into build/views/ | built and read back from `clean-06`'s final database by its `make signoff` (19 of 19 views); not signed off. The Liberty models cover func only, and the slow and fast SPEF carry their scale in the C_UNIT header (1.12 PF, 0.88 PF) |
 | Pad list and bond diagram in a QFN-64 package of 8 x 8 mm at 0.4 mm pitch | *Caracara-CSR pad list* | no wire crosses; 56 of 64 wires are over 2.5 mm, so the package must be confirmed with the assembly house |
-| Constraints with a reason for each exception | *Caracara-CSR timing constraints* | two exception groups inside one clock (`scan_out` in normal operation, functional pins in shift) have no testbench assertion or proof, listed there; F13 and F14 are backed by the BIST output check, which has not yet run in a gate-level simulation |
-| BIST and scan protocol | *Caracara-CSR integration notes*, section BIST and scan protocol | figures from `clean-05`, the same in `eco-08` |
+| Constraints with a reason for each exception | *Caracara-CSR timing constraints* | two exception groups inside one clock (`scan_out` in normal operation, functional pins in shift) have no testbench assertion or proof, listed there; F13 and F14 are backed by the BIST output check, which ran in every bench and gate-level run of `clean-06` |
+| BIST and scan protocol | *Caracara-CSR integration notes*, section BIST and scan protocol | figures from `clean-06` |
 
 ## Documents
 
