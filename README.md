@@ -21,7 +21,8 @@ The design is **not signed off**. Release 1.0 is commit 463d4b7, released
 as not signed off, with one open item whose reason is the sign-off
 command's, not the design's.
 
-Every figure on this page comes from run `clean-06`: `make signoff
+The status, the targets and the exit criteria come from run `clean-06`:
+`make signoff
 NUM_CORES=10 SIGNOFF_JOBS=10` from a clean clone of commit 463d4b7 with an
 empty HOME and an empty build folder, every stage from synthesis to the
 sealed and filled GDS, the whole `signoff run` with `--record`
@@ -88,7 +89,8 @@ the flow's settings.
 
 ## Release 1.0
 
-Release 1.0 is commit 463d4b7, the commit of run `clean-06`. Its flow, RTL,
+Release 1.0 is commit 463d4b7 (tag `v1.0`), the commit of run `clean-06`.
+Its flow, RTL,
 constraints, testbench and sign-off inputs are those of the run. The
 commits after it add the run's records and documents and put the run's
 figures into the reason of the pending row, which changes no check. The release is
@@ -108,7 +110,8 @@ Open at release:
   give their scale in the C_UNIT header (1.12 PF, 0.88 PF).
 * 56 of the 64 bond wires of the assumed QFN-64 package are over 2.5 mm, so
   the package must be confirmed with the assembly house.
-* CI takes about 20 min against an aim of 20 (see below).
+* CI took 1,306 s from a clean clone and 1,207 s at the landing of 463d4b7,
+  against an aim of 20 min (see below).
 
 ## Building and testing
 
