@@ -5,8 +5,7 @@ This run is ``make signoff NUM_CORES=10 SIGNOFF_JOBS=10`` from a clean clone
 of commit 463d4b7 with an empty HOME, into an empty build folder: every
 stage from synthesis to the sealed and filled GDS, then the whole ``signoff
 run`` with ``--record``, the own checks, the reports and the hand-off views.
-It is the release 1.0 run. The flow, RTL, constraints and sign-off inputs
-of the release commit are those of 463d4b7.
+It is the release 1.0 run, and 463d4b7 is the release commit.
 
 .. image:: figures/clean-06.png
    :width: 480
@@ -65,7 +64,9 @@ and the ECO database (``6_6_eco.odb``) the same as eco-08's, so every
 figure up to the ECO is clean-05's and eco-08's (placement setup WNS
 -0.078 ns, global-route WNS -0.308 ns with no overflow, 0 router
 violations, ECO estimate setup +0.065 ns and hold -0.110 ns). The hold
-stage database has the same checksum as eco-09's::
+stage database has the same checksum as eco-09's, and its hold buffers
+take 4.99% of the cell area by the flow's count (3.87% by the own check,
+below)::
 
     Pass 1: slew and capacitance buffers: 21
     Pass 1: 2 endpoints under 0.1 ns, 0 nets near their limits

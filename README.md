@@ -22,9 +22,8 @@ as not signed off, with one open item whose reason is the sign-off
 command's, not the design's.
 
 The status, the targets and the exit criteria come from run `clean-06`:
-`make signoff
-NUM_CORES=10 SIGNOFF_JOBS=10` from a clean clone of commit 463d4b7 with an
-empty HOME and an empty build folder, every stage from synthesis to the
+`make signoff NUM_CORES=10 SIGNOFF_JOBS=10` from a clean clone of commit
+463d4b7 with an empty HOME and an empty build folder, every stage from synthesis to the
 sealed and filled GDS, the whole `signoff run` with `--record`
 (runs/signoff.csv), the own checks, the reports and the views. It ended
 **SIGNOFF OPEN** with 28 checks passed and `routing` open on its `tool:`
@@ -89,29 +88,21 @@ the flow's settings.
 
 ## Release 1.0
 
-Release 1.0 is commit 463d4b7 (tag `v1.0`), the commit of run `clean-06`.
-Its flow, RTL,
-constraints, testbench and sign-off inputs are those of the run. The
-commits after it add the run's records and documents and put the run's
-figures into the reason of the pending row, which changes no check. The release is
-**not signed off**: the verdict is SIGNOFF OPEN, 28 checks passed, with
-`routing:top_layer` open on its `tool:` row and the own check `top_layer`
-passing in its place. The README figures above were compared with the run's
-report and are its figures.
+Release 1.0 is commit 463d4b7 (tag `v1.0`), the commit of run `clean-06`,
+whose verdict is given under Status: **not signed off**, SIGNOFF OPEN on
+the `tool:` row alone. Its flow, RTL, constraints, testbench and sign-off
+inputs are those of the run. The commits after it add the run's records
+and documents and put the run's figures into the reason of the pending
+row, which changes no check. The figures on this page were taken from the
+run's sign-off report.
 
-Open at release:
+Open at release, besides the `tool:` row:
 
-* `routing:top_layer`, the `tool:` row above.
-* Two groups of exceptions inside one clock have no testbench assertion or
-  proof and rest on the board and the tester program: `scan_out` in normal
-  operation (F17, F18) and the functional pins in shift (H1 to H4), listed
-  in *Caracara-CSR timing constraints*, section Open items.
-* The Liberty models cover the func mode only, and the slow and fast SPEF
-  give their scale in the C_UNIT header (1.12 PF, 0.88 PF).
-* 56 of the 64 bond wires of the assumed QFN-64 package are over 2.5 mm, so
-  the package must be confirmed with the assembly house.
-* CI took 1,306 s from a clean clone and 1,207 s at the landing of 463d4b7,
-  against an aim of 20 min (see below).
+* the exceptions inside one clock that have no testbench assertion or
+  proof (F17, F18, H1 to H4), and the views' limits, both in the hand-off
+  table below;
+* the bond wires over 2.5 mm, in the same table;
+* the CI time against its aim of 20 min, under Building and testing.
 
 ## Building and testing
 
