@@ -38,18 +38,17 @@ set_output_delay -clock clk -min 0.0 [get_ports {scan_out[*]}]
 set_output_delay -clock clk -max 8.0 [get_ports {scan_out[*]}]
 
 # Functional inputs
-# The tester holds these steady around every capture edge. The zero input
-# delay only gives the timer a start, and the paths are bounded to one shift
-# period without a hold check.
+# The tester changes these between 10 ns and 18 ns after each rising edge of
+# clk, so they are steady from before the clock tree's insertion delay until
+# after it at every capture edge. rst_n drives the resets directly in test
+# mode, and its recovery and removal are timed from the same window.
 set held_inputs [get_ports {adc_data[*] adc_ovr spi_mosi spi_cs_n pps rst_n}]
-set_input_delay -clock clk 0.0 $held_inputs
-set_max_delay -ignore_clock_latency $clk_period -from $held_inputs
-set_false_path -hold -from $held_inputs
+set_input_delay -clock clk -min 10.0 $held_inputs
+set_input_delay -clock clk -max 18.0 $held_inputs
 
 # Functional outputs
-# The tester strobes these once per pattern, well after the capture edge, so
-# only a bound of one shift period is kept and hold is not checked.
+# The tester strobes these as it strobes scan_out, 8 ns before the next rising
+# edge of clk, and needs nothing held after the edge.
 set held_outputs [get_ports {spi_miso irq fe_band[*] fe_atten[*] bist_done bist_fail}]
-set_output_delay -clock clk 0.0 $held_outputs
-set_max_delay -ignore_clock_latency $clk_period -to $held_outputs
-set_false_path -hold -to $held_outputs
+set_output_delay -clock clk -min 0.0 $held_outputs
+set_output_delay -clock clk -max 8.0 $held_outputs

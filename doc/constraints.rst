@@ -13,9 +13,12 @@ Timing budgets.
 
 No exception is a blanket one. Every ``set_false_path`` removes only the
 hold check, and every one of them, like every ``set_max_delay``, names its
-clocks or its ports. In run ``clean-06`` the sign-off exceptions check
-counted 26, found none without a reason and none that matches no path, and
-reported no blanket exception.
+clocks or its ports. In run ``timing-01`` (the sign-off timing checks with
+these constraint sets on the final database of run ``clean-06``) the sign-off
+exceptions check counted 22, found none without a reason and none that
+matches no path, and reported no blanket exception. Release 1.0 (run
+``clean-06``) has 26, with four more on the functional pins in ``shift``,
+which these sets time as I/O delays instead.
 
 Clocks
 ------
@@ -152,16 +155,18 @@ I/O delays
      - ``adc_data[13:0]``, ``adc_ovr``, ``spi_mosi``, ``spi_cs_n``, ``pps``,
        ``rst_n``
      - ``clk`` rise
-     - 0.0
-     - Held steady by the tester. The zero delay only gives the timer a
-       start point.
+     - 10.0, 18.0
+     - The tester changes them between 10 ns and 18 ns after the rising
+       edge, so they are steady across the clock tree's insertion delay at
+       every capture edge. Recovery and removal from ``rst_n``, which drives
+       the resets directly in test mode, are timed from the same window.
    * - ``shift``
      - ``spi_miso``, ``irq``, ``fe_band[1:0]``, ``fe_atten[1:0]``,
        ``bist_done``, ``bist_fail``
      - ``clk`` rise
-     - 0.0
-     - Strobed by the tester once per pattern. The zero delay only gives the
-       timer an end point.
+     - 0.0, 8.0
+     - Strobed by the tester with ``scan_out``, 8 ns before the next rising
+       edge, and no hold.
 
 Exceptions in ``func`` and ``bist``
 -----------------------------------
@@ -286,40 +291,14 @@ Gray pointer into its first synchroniser stage without any bound, as
 Exceptions in ``shift``
 -----------------------
 
-Every register runs on ``clk`` in this mode, so there is no crossing and no
-exception between clocks. The scan ports are timed as given under I/O delays.
-Only the functional pins, which the tester holds, carry exceptions. A bound
-of one shift period is ``set_max_delay -ignore_clock_latency 40.0``.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 6 26 34 34
-
-   * - Item
-     - Exception
-     - Reason
-     - Backed by
-   * - H1
-     - ``set_max_delay`` one shift period from ``adc_data``, ``adc_ovr``,
-       ``spi_mosi``, ``spi_cs_n``, ``pps``, ``rst_n``
-     - The tester holds these inputs steady around every capture edge.
-       ``rst_n`` drives the resets directly in test mode, and its recovery
-       is still timed.
-     - Open, see below
-   * - H2
-     - ``set_false_path -hold`` from the same inputs
-     - As H1
-     - Open, see below
-   * - H3
-     - ``set_max_delay`` one shift period to ``spi_miso``, ``irq``,
-       ``fe_band``, ``fe_atten``, ``bist_done``, ``bist_fail``
-     - The tester strobes these once per pattern, well after the capture
-       edge.
-     - Open, see below
-   * - H4
-     - ``set_false_path -hold`` to the same outputs
-     - As H3
-     - Open, see below
+There are none. Every register runs on ``clk`` in this mode, so there is no
+crossing between clocks, and every pin is timed by the I/O delays above,
+with its setup and hold checked. The tester's timing for the functional pins
+is declared beside that of the scan ports in the sign-off configuration,
+which holds the constraint set to it. In run ``timing-01`` the functional
+pins in ``shift`` had at least 17.23 ns of setup and 5.77 ns of hold slack
+from the inputs and 21.01 ns of setup and 3.32 ns of hold slack at the
+outputs, over the slow and fast corners.
 
 Proof of the multicycle paths
 -----------------------------
@@ -367,13 +346,15 @@ netlists with the same check.
 Open items
 ----------
 
-These exceptions inside one clock have no testbench assertion or proof.
+F17 and F18 (``scan_out`` in normal operation) have no testbench assertion
+or proof. They rest on the board, which must not use ``scan_out`` while
+``scan_en`` is 0 (*Caracara-CSR integration notes*, section Timing at the
+pins). That is a rule for the board, not a property of the chip, so no
+bench or proof of the chip can show it. Timed as an ordinary output at one
+core period, ``scan_out`` would miss: its data path alone took 5.65 ns at the
+slow corner in run ``timing-01``, and the clock tree adds 4.27 ns.
 
-* F17 and F18 (``scan_out`` in normal operation). Nothing checks that
-  ``scan_out`` is unused while ``scan_en`` is 0. This rests on the board,
-  which must not use ``scan_out`` in normal operation.
-* H1 to H4 (functional pins in ``shift``). These rest on the tester program,
-  which must hold the functional inputs steady and strobe the functional
-  outputs once per pattern. The sign-off crossings check lists the held
-  inputs with their reason but does not verify them, and the scan shift
-  check holds them constant without testing a capture.
+The tester program must keep to the ``shift`` timing above: scan pins within
+8 ns and functional inputs between 10 ns and 18 ns after each rising edge of
+``clk``, outputs strobed 8 ns before the next one. The constraints time the
+chip against that window; they do not check the tester.

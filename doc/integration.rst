@@ -46,6 +46,11 @@ Timing at the pins
      - asynchronous, ``pps`` high for at least 30 ns
    * - ``bist_done``, ``bist_fail``
      - static after a test
+   * - ``test_mode``, ``scan_en``, ``scan_in``
+     - low in normal operation
+   * - ``scan_out``
+     - follows the last register of its chain and is not timed against
+       ``clk`` in normal operation, so leave it unused then
 
 BIST and scan protocol
 ----------------------
@@ -178,13 +183,14 @@ chain has flops. A lockup latch adds no shift cycle.
    ``rst_n`` acts directly, and the ``spi_cs_n`` reset is bypassed.
 2. Hold ``rst_n`` high, keep ``adc_clk`` and ``spi_sck`` low, and hold
    ``adc_data``, ``adc_ovr``, ``spi_mosi``, ``spi_cs_n`` and ``pps`` steady
-   for the whole pattern.
+   for the whole pattern. Where the program changes one of them, or
+   ``rst_n``, it changes it 10 ns to 18 ns after a rising edge of ``clk``.
 3. Shift with ``scan_en`` at 1. Every clock gate is open while ``scan_en`` is
    1, because it is their test enable.
 4. Capture with ``scan_en`` at 0 for one ``clk`` cycle. The clock gates then
    follow their functional enables.
-5. Strobe the functional outputs once per pattern, well after the capture
-   edge.
+5. Strobe the functional outputs as ``scan_out``, in the 8 ns before a
+   rising edge of ``clk``.
 
 .. list-table:: Timing at 25 MHz
    :header-rows: 1
@@ -198,14 +204,23 @@ chain has flops. A lockup latch adds no shift cycle.
    * - ``scan_out[3:0]``
      - valid from 8 ns before the next rising edge until that edge, so
        strobe it in those 8 ns
-   * - functional inputs and outputs
-     - steady or strobed as in steps 2 and 5, not timed against ``clk``
+   * - ``adc_data[13:0]``, ``adc_ovr``, ``spi_mosi``, ``spi_cs_n``,
+       ``pps``, ``rst_n``
+     - change 10 to 18 ns after a rising edge of ``clk``
+   * - ``spi_miso``, ``irq``, ``fe_band[1:0]``, ``fe_atten[1:0]``,
+       ``bist_done``, ``bist_fail``
+     - valid from 8 ns before the next rising edge until that edge, as
+       ``scan_out``
 
 The ``shift`` constraints time the shift and the capture paths together at
-25 MHz with every register on ``clk``. In run ``clean-06`` the worst setup
-slack in this mode was 16.630 ns at the slow corner, and hold met at every
-corner, the worst by 0.057 ns at the fast corner, from ``scan_en`` into a
-detector register. The scan shift check
+25 MHz with every register on ``clk``, and every pin against the windows
+above. In run ``clean-06`` the worst setup slack in this mode was 16.630 ns
+at the slow corner, and hold met at every corner, the worst by 0.057 ns at
+the fast corner, from ``scan_en`` into a detector register. Run
+``timing-01`` read the same worst slacks with the functional pins timed as
+above; their own worst were 5.77 ns of hold from the inputs and 3.32 ns at
+the outputs. Release 1.0 (run ``clean-06``) leaves the functional pins
+untimed in this mode, bounded by exceptions only. The scan shift check
 tests shifting only, and no capture pattern has been simulated.
 
 A lockup latch (``sg13g2_dllrq_1``, named ``scan_lockup_<chain>_<n>``) is

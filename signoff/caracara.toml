@@ -106,15 +106,6 @@ from = ["u_core.u_reg_file.rdata", "u_core.u_reg_file.ack_toggle"]
 modes = ["func", "bist"]
 reason = "the read word and its answer toggle are sampled on the spi_sck edge after the dummy byte; the register file sets the word a cycle before it toggles the answer, and an unanswered word goes out as zeros"
 
-# Crossings in scan shift
-# In shift every register runs on clk, and the functional inputs are held
-# by the tester, so only the chains move data.
-[[crossing]]
-scheme = "other"
-from = ["adc_data", "adc_ovr", "spi_mosi", "spi_cs_n", "rst_n", "pps"]
-modes = ["shift"]
-reason = "the tester holds the functional inputs steady during shift, and the resets are bypassed to rst_n in test mode"
-
 # Lockup latches of the scan chains
 [[allow]]
 what = "latch"
@@ -126,6 +117,18 @@ reason = "a lockup latch joins each pair of chain segments on different clock br
 name = "scan_*"
 modes = ["shift"]
 input_ns = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+
+# Functional pins in shift, timed against the same tester clock: inputs change
+# 10 ns to 18 ns after the clk edge, outputs are strobed with scan_out
+[[timing.port]]
+name = ["adc_data*", "adc_ovr", "spi_mosi", "spi_cs_n", "pps", "rst_n"]
+modes = ["shift"]
+input_ns = [10.0, 18.0]
+
+[[timing.port]]
+name = ["spi_miso", "irq", "fe_*", "bist_*"]
+modes = ["shift"]
 output_ns = [0.0, 8.0]
 
 # Output pads drive the 10 pF board load beyond their own limit
