@@ -14,8 +14,9 @@ include scripts/checks.mk
 help:
 	@echo "make model        reference model self-checks and bench cases"
 	@echo "make bench        signoff lock, design and bench checks"
-	@echo "make place        synthesis, floorplan, scan, grid and placement"
-	@echo "make early        signoff --early on the placed database"
+	@echo "make chains       synthesis to global placement, then scan stitching and legalisation, for CI"
+	@echo "make place        synthesis to placement, with the placement repair"
+	@echo "make early        signoff --early on the placed database (EARLY_ODB names another)"
 	@echo "make coverage     signoff coverage of the RTL by the bench"
 	@echo "make ci           what continuous integration runs"
 	@echo "make signoff      every stage to GDS, signoff run, own checks, reports and views"
@@ -35,24 +36,27 @@ coverage:
 mutants:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only mutants --out build/signoff/mutants
 
-early: $(FLOW_BUILD)/5_place.odb
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(FLOW_BUILD)/5_place.odb --out build/signoff/early
+EARLY_ODB ?= $(FLOW_BUILD)/5_place.odb
+early: $(EARLY_ODB)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(EARLY_ODB) --out build/signoff/early
 
 # Continuous integration
-# The flow chain runs beside the three signoff runs that need only the
-# sources. The counts are pinned to fit a 15-core runner: 7 threads for the
-# flow, or for early and check_floorplan once it has placed, and 8 signoff
-# jobs shared by bench, coverage and mutants. Mutants and the flow chain
-# are the two long parts (1,375 s and 1,297 s at 4 jobs and 6 threads), so
-# they get the most.
+# The flow runs through global placement, then stitches the chains and
+# legalises the cells without the placement repair (5_2_chains.odb), beside
+# the three signoff runs that need only the sources. The early check and the
+# floorplan check read that database. Placement repair and the later stages
+# run only in the whole sign-off. The counts are pinned to fit a 15-core
+# runner: 1 job each for bench and coverage, 10 for mutants, the longest
+# part, and 3 threads for the flow, then 3 jobs for the early check.
 CI_LOGS = $(CARACARA_ROOT)/build/ci
-CI_PARTS = bench coverage mutants place early check_floorplan
+CI_ODB = $(FLOW_BUILD)/5_2_chains.odb
+CI_PARTS = bench coverage mutants chains early check_floorplan
 CI_ARGS_bench = SIGNOFF_JOBS=1
 CI_ARGS_coverage = SIGNOFF_JOBS=1
-CI_ARGS_mutants = SIGNOFF_JOBS=6
-CI_ARGS_place = NUM_CORES=7
-CI_ARGS_early = SIGNOFF_JOBS=4
-CI_ARGS_check_floorplan = NUM_CORES=2
+CI_ARGS_mutants = SIGNOFF_JOBS=10
+CI_ARGS_chains = NUM_CORES=3
+CI_ARGS_early = SIGNOFF_JOBS=3 EARLY_ODB=$(CI_ODB)
+CI_ARGS_check_floorplan = NUM_CORES=1 CHECK_ODB=$(CI_ODB)
 
 .PHONY: $(addprefix ci-,$(CI_PARTS))
 
@@ -72,7 +76,7 @@ ci:
 	if [ $$status = 0 ]; then echo "CI PASS"; else echo "CI FAIL"; fi; \
 	exit $$status
 
-ci-early ci-check_floorplan: ci-place
+ci-early ci-check_floorplan: ci-chains
 
 # One part in its own make, with its output kept in its log
 # A failed part prints the end of its log, marked with its name.

@@ -37,12 +37,14 @@ OPENROAD = $(STAGE_ENV) openroad -no_init -threads $(NUM_CORES) -exit
 
 .DELETE_ON_ERROR:
 
-.PHONY: synth floorplan scan pdn place cts shift route eco hold final report gds picture check_floorplan clean_flow
+.PHONY: synth floorplan scan pdn global chains place cts shift route eco hold final report gds picture check_floorplan clean_flow
 
 synth: $(NETLIST)
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
 scan: $(FLOW_BUILD)/3_scan.odb
 pdn: $(FLOW_BUILD)/4_pdn.odb
+global: $(FLOW_BUILD)/5_1_global.odb
+chains: $(FLOW_BUILD)/5_2_chains.odb
 place: $(FLOW_BUILD)/5_place.odb
 cts: $(FLOW_BUILD)/6_2_cts.odb
 shift: $(FLOW_BUILD)/6_3_shift.odb
@@ -78,8 +80,20 @@ $(FLOW_BUILD)/4_pdn.odb: $(FLOW_BUILD)/3_scan.odb $(CARACARA_ROOT)/flow/pdn.tcl
 	@echo Running 4_pdn
 	@$(OPENROAD) -log $(FLOW_BUILD)/4_pdn.log $(CARACARA_ROOT)/flow/pdn.tcl
 
-$(FLOW_BUILD)/5_place.odb: $(FLOW_BUILD)/4_pdn.odb $(CARACARA_ROOT)/flow/place.tcl \
-                           $(CARACARA_ROOT)/flow/stitch_scan.tcl $(FLOW_SDC)
+# Global placement and scan stitching alone, for continuous integration
+# The placement stage runs the same global placement in its own session and
+# writes the same 5_1_global.odb on the way.
+$(FLOW_BUILD)/5_1_global.odb: $(FLOW_BUILD)/4_pdn.odb $(CARACARA_ROOT)/flow/global_place.tcl $(FLOW_SDC)
+	@echo Running 5_1_global
+	@$(OPENROAD) -log $(FLOW_BUILD)/5_1_global.log $(CARACARA_ROOT)/flow/global_place.tcl
+
+$(FLOW_BUILD)/5_2_chains.odb: $(FLOW_BUILD)/5_1_global.odb $(CARACARA_ROOT)/flow/scan_chains.tcl \
+                              $(CARACARA_ROOT)/flow/stitch_scan.tcl
+	@echo Running 5_2_chains
+	@$(OPENROAD) -log $(FLOW_BUILD)/5_2_chains.log $(CARACARA_ROOT)/flow/scan_chains.tcl
+
+$(FLOW_BUILD)/5_place.odb: $(FLOW_BUILD)/4_pdn.odb $(CARACARA_ROOT)/flow/global_place.tcl \
+                           $(CARACARA_ROOT)/flow/place.tcl $(CARACARA_ROOT)/flow/stitch_scan.tcl $(FLOW_SDC)
 	@echo Running 5_place
 	@$(OPENROAD) -log $(FLOW_BUILD)/5_place.log $(CARACARA_ROOT)/flow/place.tcl
 
