@@ -269,3 +269,21 @@ tree, clocks are ideal and parasitics are estimated from placement.
      - 0
      - 0 markers, 0 router, 0 antenna
      - 1.144 with fill excluded
+   * - ``timing-01``
+     - 652aa9c on clean-06's final database
+     - signoff run --only timing and --only crossings with the shift pins timed: 8 and 1 checks passed, 22 exceptions
+     - +0.034
+     - 0
+     - +0.057 (shift, fast)
+     - n/a
+     - n/a
+     - n/a
+   * - ``ci-02``
+     - 871e53d
+     - ``.ci/run`` from a clean clone, empty HOME, flow through scan stitching: CI PASS in 1,043 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

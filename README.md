@@ -30,6 +30,15 @@ sealed and filled GDS, the whole `signoff run` with `--record`
 row alone. Every slack, electrical, DRC and LVS item passed, every own
 check passed and all 19 views read back.
 
+Two changes landed after release 1.0, and no whole run has been made at
+them yet. Commit 652aa9c times the functional pins in `shift` against the
+tester's window in place of four exceptions (H1 to H4); run `timing-01`
+read the sign-off timing checks with it on `clean-06`'s final database, and
+all of them passed. Commit 871e53d runs CI through global placement and scan
+stitching only (run `ci-02`); the placement stage that it splits still
+writes `clean-06`'s placed database, checksum for checksum. The next whole
+`make signoff` is the candidate run for a release 1.1.
+
 | Open item | Figure in `clean-06` | Cause | Stands in |
 |---|---|---|---|
 | `routing:top_layer` (`tool:` row) | 40 nets above Metal5, each a signal port on its TopMetal2 bond pad | the item counts port pins, and the ports of a pad-ring chip are its bond pads | the own check `top_layer`: 72,370 routed signal nets, none with a wire or via above Metal5 |
@@ -91,18 +100,20 @@ the flow's settings.
 Release 1.0 is commit 463d4b7 (tag `v1.0`), the commit of run `clean-06`,
 whose verdict is given under Status: **not signed off**, SIGNOFF OPEN on
 the `tool:` row alone. Its flow, RTL, constraints, testbench and sign-off
-inputs are those of the run. The commits after it add the run's records
-and documents and put the run's figures into the reason of the pending
-row, which changes no check. The figures on this page were taken from the
+inputs are those of the run. The commits after it up to 4122c73 add the
+run's records and documents and put the run's figures into the reason of
+the pending row, which changes no check. The two later changes of the
+shift constraints and of CI are given under Status. The figures on this page were taken from the
 run's sign-off report.
 
 Open at release, besides the `tool:` row:
 
 * the exceptions inside one clock that have no testbench assertion or
-  proof (F17, F18, H1 to H4), and the views' limits, both in the hand-off
-  table below;
+  proof (F17, F18, H1 to H4), and the views' limits. H1 to H4 are gone
+  since commit 652aa9c, and F17 and F18 stay (hand-off table below);
 * the bond wires over 2.5 mm, in the same table;
-* the CI time against its aim of 20 min, under Building and testing.
+* the CI time against its aim of 20 min (1,207 s at the landing of
+  463d4b7), met since commit 871e53d, under Building and testing.
 
 ## Building and testing
 
@@ -111,13 +122,14 @@ The test command, which continuous integration runs, is:
     make ci
 
 It runs the sign-off command's lock, design and bench checks, coverage and
-mutants beside the flow through global placement, `signoff run --early` on
-the placed database and the floorplan check, each part with its own log in
-build/ci/ and its thread count pinned for a 15-core machine. A run from a
-clean clone of commit c942ddd with an empty HOME passed in 1,306 s (21.8 min, run `ci-01`),
-against an aim of 20 min, which is not met. The flow chain through
-placement and the early check (1,306 s) and mutants (1,166 s) are the long
-parts. The landing run of commit 463d4b7 took 1,207 s (20.1 min).
+mutants beside the flow through global placement, scan stitching and
+legalisation (`make chains`, without the placement repair), then
+`signoff run --early` and the floorplan check on that database, each part
+with its own log in build/ci/ and its thread count pinned for a 15-core
+machine. A run from a clean clone of commit 871e53d with an empty HOME
+passed in 1,043 s (17.4 min, run `ci-02`), which meets the aim of 20 min.
+Mutants (1,042 s) is the long part. The placement repair and every later
+stage run only in `make signoff`.
 
 `make model` runs the reference model's self-checks and writes the bench
 cases in tests/cases/.
@@ -147,7 +159,7 @@ diagram, and the IHP SG13G2 kit in `$PDK_ROOT`.
 |---|---|---|
 | GDS with seal ring and fill, LEF, Liberty of each corner, final netlist, SPEF of each corner, SDC of each mode | `make views` into build/views/ | built and read back from `clean-06`'s final database by its `make signoff` (19 of 19 views); not signed off. The Liberty models cover func only, and the slow and fast SPEF carry their scale in the C_UNIT header (1.12 PF, 0.88 PF) |
 | Pad list and bond diagram in a QFN-64 package of 8 x 8 mm at 0.4 mm pitch | *Caracara-CSR pad list* | no wire crosses; 56 of 64 wires are over 2.5 mm, so the package must be confirmed with the assembly house |
-| Constraints with a reason for each exception | *Caracara-CSR timing constraints* | two exception groups inside one clock (`scan_out` in normal operation, functional pins in shift) have no testbench assertion or proof, listed there; F13 and F14 are backed by the BIST output check, which ran in every bench and gate-level run of `clean-06` |
+| Constraints with a reason for each exception | *Caracara-CSR timing constraints* | 22 exceptions in run `timing-01` (26 in release 1.0). F17 and F18 (`scan_out` in normal operation) have no testbench assertion or proof: they rest on a board rule, listed there. The functional pins in shift are timed as I/O delays since commit 652aa9c (run `timing-01`), where release 1.0 bounds them by exceptions H1 to H4. F13 and F14 are backed by the BIST output check, which ran in every bench and gate-level run of `clean-06` |
 | BIST and scan protocol | *Caracara-CSR integration notes*, section BIST and scan protocol | figures from `clean-06` |
 
 ## Documents
