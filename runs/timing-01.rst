@@ -99,7 +99,11 @@ the one-period bound F17). With the 4.27 ns of clock insertion this pin
 could not meet one core period as an ordinary output, so F17 and F18 stay.
 
 The flow reads ``constraints/shift.sdc`` in the shift hold stage and in the
-lists of shift hold endpoints for the ECO and the hold stage. Those take
-endpoints under 0.05 ns of hold slack, and the functional pins have more
-than 3 ns, so the flow is expected to build the same layout. That has not
-been run: the next whole ``make signoff`` will show it.
+lists of shift hold endpoints for the ECO and the hold stage. With the
+constraints of 652aa9c, the shift hold stage on ``clean-06``'s tree database
+at 10 threads wrote a ``6_3_shift.odb`` with the same MD5 checksum as
+``clean-06``'s (2718262893c3e7bcb538be0c1e91fd43), and the endpoint lists
+read from ``clean-06``'s routed and ECO databases equal its lists byte for
+byte (954 and 24 endpoints). Those are the only places where the flow reads
+the file, so the flow is expected to build ``clean-06``'s layout again; a
+whole run has not been made at this commit.

@@ -34,10 +34,12 @@ Two changes landed after release 1.0, and no whole run has been made at
 them yet. Commit 652aa9c times the functional pins in `shift` against the
 tester's window in place of four exceptions (H1 to H4); run `timing-01`
 read the sign-off timing checks with it on `clean-06`'s final database, and
-all of them passed. Commit 871e53d runs CI through global placement and scan
-stitching only (run `ci-02`); the placement stage that it splits still
-writes `clean-06`'s placed database, checksum for checksum. The next whole
-`make signoff` is the candidate run for a release 1.1.
+all of them passed, and the flow stages that read the shift constraints
+wrote `clean-06`'s databases and lists again. Commit 871e53d runs CI through
+global placement and scan stitching only (run `ci-02`); the placement stage
+that it splits still writes `clean-06`'s placed database, checksum for
+checksum. The next whole `make signoff` is the candidate run for a release
+1.1.
 
 | Open item | Figure in `clean-06` | Cause | Stands in |
 |---|---|---|---|
