@@ -3,7 +3,7 @@
 SIGNOFF_JOBS ?= 8
 SIGNOFF_CONFIG = signoff/caracara.toml
 
-.PHONY: all ci bench coverage mutants early signoff signoff-run views bond-diagram lock help
+.PHONY: all ci bench coverage mutants early signoff signoff-run reports-views views bond-diagram lock help
 
 all: place
 
@@ -97,14 +97,20 @@ $(addprefix ci-,$(CI_PARTS)): ci-%:
 	exit $$status
 
 # Whole sign-off
-# Every part runs even after an earlier one fails, and the target fails if
-# any part failed.
+# The flow's reports and the views need only the final database, so they
+# run beside the sign-off run on 4 threads; the own checks read the sign-off
+# run's parasitics and IR results, so they come after it. Every part runs
+# even after an earlier one fails, and the target fails if any part failed.
 signoff: gds
 	@status=0; \
-	$(MAKE) signoff-run || status=1; \
+	$(MAKE) --no-print-directory -k -j 2 signoff-run reports-views || status=1; \
 	$(MAKE) checks || status=1; \
-	$(MAKE) report || status=1; \
-	$(MAKE) views || status=1; \
+	exit $$status
+
+reports-views:
+	@status=0; \
+	$(MAKE) report NUM_CORES=4 || status=1; \
+	$(MAKE) views VIEWS_THREADS=4 || status=1; \
 	exit $$status
 
 signoff-run:

@@ -138,13 +138,15 @@ cases in tests/cases/.
 
 `make signoff` runs every stage to the sealed and filled GDS (clock tree,
 shift-mode hold repair, global and detailed routing, the timing ECO, a
-second hold round, fill, seal ring), the whole `signoff run` with
-`--record`, the project's own checks (`make checks`), the flow's clock and
-timing report of each mode (`make report`) and the hand-off views (`make
-views`). From a clean checkout it took 5 h 34 min on 10 threads (run
-`clean-06`): 1 h 32 min to the end of detailed routing, 1 h 46 min for the
-ECO and the hold stage, 1 h 50 min for the sign-off run and 19 min for the
-own checks, reports and views.
+second hold round, fill, seal ring), then the whole `signoff run` with
+`--record` beside the flow's clock and timing report of each mode (`make
+report`) and the hand-off views (`make views`), and last the project's own
+checks (`make checks`), which read the sign-off run's results. From a
+clean checkout it took 5 h 34 min on 10 threads (run `clean-06`, at 463d4b7,
+where the reports and views still came after the own checks): 1 h 32 min to
+the end of detailed routing, 1 h 46 min for the ECO and the hold stage,
+1 h 50 min for the sign-off run and 19 min for the own checks (9 min),
+reports (4 min) and views (6 min).
 
 `make picture` draws the final layout and `make bond-diagram` the bond
 diagram.
