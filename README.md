@@ -146,7 +146,7 @@ clean checkout it took 5 h 34 min on 10 threads (run `clean-06`, at 463d4b7,
 where the reports and views still came after the own checks): 1 h 32 min to
 the end of detailed routing, 1 h 46 min for the ECO and the hold stage,
 1 h 50 min for the sign-off run and 19 min for the own checks (9 min),
-reports (4 min) and views (6 min).
+reports (4 min) and views (7 min).
 
 `make picture` draws the final layout and `make bond-diagram` the bond
 diagram.
