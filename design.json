@@ -74,7 +74,8 @@
       "+test=overrun",
       "+test=fe",
       "+test=strong",
-      "+test=bist_fault +sram_fault"
+      "+test=bist_fault +sram_fault",
+      "+test=bist_pattern +sram_pattern_fault"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1488,46 +1488,49 @@ module caracara_tb;
 
     // With +sram_fault every macro model has a stuck read bit, on port B
     // alone for the two-port banks, so that only the march's second
-    // background can find their fault.
-    task automatic test_bist_fault();
+    // background can find their fault. With +sram_pattern_fault every model
+    // has a read bit that fails only inside a word of equal bits, on port A
+    // alone for the two-port banks, so that only the solid background can
+    // find it there. Each run must find its fault in all nine macros.
+    task automatic test_bist_fault(input string fault);
         string       macro_names [0:8];
         logic [31:0] value;
 
         macro_names = '{"u_samples0", "u_samples1", "u_fft0", "u_fft1", "u_accum0", "u_accum1", "u_history0",
                         "u_history1", "u_tracks"};
         power_on_reset();
-        expect_true("bist_fault: the run needs +sram_fault", $test$plusargs("sram_fault") != 0);
+        expect_true($sformatf("%s: the run needs +%s", test_name, fault), $test$plusargs(fault) != 0);
 
         // start right after a strip history read
         reg_write(REG_IRQ_ENABLE, 32'h100);
         reg_read(HISTORY_BASE + 16'h0400, value);
-        $display("[%0.1f ns] bist_fault: start with a stuck bit in every macro", $realtime);
+        $display("[%0.1f ns] %s: start with a faulty read bit in every macro", $realtime, test_name);
         reg_write(REG_BIST_CONTROL, 32'h1);
-        check_status_bit(BIST_BUSY, 1'b1, "bist_fault: STATUS.BIST_BUSY while running");
+        check_status_bit(BIST_BUSY, 1'b1, $sformatf("%s: STATUS.BIST_BUSY while running", test_name));
         for (int count = 0; count < 300 && bist_done !== 1'b1; count++) begin
             wait_cycles(100);
         end
-        expect_true("bist_fault: bist_done did not rise within 30,000 cycles of the start", bist_done === 1'b1);
-        $display("[%0.1f ns] bist_fault: done", $realtime);
+        expect_true($sformatf("%s: bist_done did not rise within 30,000 cycles of the start", test_name), bist_done === 1'b1);
+        $display("[%0.1f ns] %s: done", $realtime, test_name);
 
         // expect every fail bit
         wait_cycles(8);
-        expect_true("bist_fault: bist_fail is low", bist_fail === 1'b1);
-        expect_true("bist_fault: irq did not follow IRQ_STATUS.BIST_DONE", irq === 1'b1);
+        expect_true($sformatf("%s: bist_fail is low", test_name), bist_fail === 1'b1);
+        expect_true($sformatf("%s: irq did not follow IRQ_STATUS.BIST_DONE", test_name), irq === 1'b1);
         reg_read(REG_BIST_STATUS, value);
-        expect_bits("bist_fault: BIST_STATUS.DONE and FAIL", value, 32'h3, 32'h3);
+        expect_bits($sformatf("%s: BIST_STATUS.DONE and FAIL", test_name), value, 32'h3, 32'h3);
         for (int index = 0; index < 9; index++) begin
-            expect_bits($sformatf("bist_fault: BIST_STATUS fail bit of %s", macro_names[index]), value,
+            expect_bits($sformatf("%s: BIST_STATUS fail bit of %s", test_name, macro_names[index]), value,
                         32'h1 << (2 + index), 32'h1 << (2 + index));
         end
-        expect_bits("bist_fault: BIST_STATUS reserved bits", value, 32'h0, 32'hFFFF_F800);
-        check_status_bit(BIST_BUSY, 1'b0, "bist_fault: STATUS.BIST_BUSY after the run");
+        expect_bits($sformatf("%s: BIST_STATUS reserved bits", test_name), value, 32'h0, 32'hFFFF_F800);
+        check_status_bit(BIST_BUSY, 1'b0, $sformatf("%s: STATUS.BIST_BUSY after the run", test_name));
 
         // clear the result with a chip reset
         chip_reset(200.0);
-        expect_true("bist_fault: bist_done or bist_fail after the chip reset", bist_done === 1'b0 && bist_fail === 1'b0);
+        expect_true($sformatf("%s: bist_done or bist_fail after the chip reset", test_name), bist_done === 1'b0 && bist_fail === 1'b0);
         wait_after_reset();
-        check_register(REG_BIST_STATUS, 32'h0, 32'hFFFF_FFFF, "bist_fault: BIST_STATUS after the chip reset");
+        check_register(REG_BIST_STATUS, 32'h0, 32'hFFFF_FFFF, $sformatf("%s: BIST_STATUS after the chip reset", test_name));
     endtask
 
     // Register access over SPI, with no ADC samples flowing
@@ -2188,7 +2191,8 @@ module caracara_tb;
             "workload": test_workload();
             "sweep": test_sweep();
             "bist": test_bist();
-            "bist_fault": test_bist_fault();
+            "bist_fault": test_bist_fault("sram_fault");
+            "bist_pattern": test_bist_fault("sram_pattern_fault");
             "spi": test_spi();
             "host": test_host();
             "resets": test_resets();

@@ -57,7 +57,42 @@ module sram_read_fault #(
 
 endmodule
 
-// Single-port macro, the kit's core with the idle check and a read fault
+// Read bit that depends on its neighbours
+module sram_pattern_fault #(
+    parameter int WIDTH = 64,
+    parameter int ADDRESS_BITS = 9
+) (
+    input  logic                    clk,
+    input  logic                    read,
+    input  logic [ADDRESS_BITS-1:0] address,
+    input  logic [WIDTH-1:0]        core_dout,
+    output logic [WIDTH-1:0]        dout
+);
+
+    // Bit 1 of row 36 reads 0 while bits 0 to 2 of the word are all 1 and
+    // +sram_pattern_fault is given. A word of equal bits shows it, and the
+    // checkerboard background never does.
+    localparam int ROW = 36;
+
+    bit                      active = 1'b0;
+    logic [ADDRESS_BITS-1:0] read_address = '0;
+
+    initial begin
+        active = $test$plusargs("sram_pattern_fault");
+    end
+
+    always @(posedge clk) begin
+        if (read) begin
+            read_address <= address;
+        end
+    end
+
+    assign dout = (active && read_address == ADDRESS_BITS'(ROW) && core_dout[2:0] == 3'b111) ?
+                  core_dout & ~WIDTH'(2) : core_dout;
+
+endmodule
+
+// Single-port macro, the kit's core with the idle check and two read faults
 module sram_1p_model #(
     parameter int WIDTH = 64,
     parameter int ADDRESS_BITS = 9
@@ -82,6 +117,7 @@ module sram_1p_model #(
 );
 
     logic [WIDTH-1:0] core_dout;
+    logic [WIDTH-1:0] stuck_dout;
 
     SRAM_1P_behavioral_bm_bist #(
         .P_DATA_WIDTH(WIDTH),
@@ -120,12 +156,24 @@ module sram_1p_model #(
         .read     (A_BIST_EN ? A_BIST_MEN & A_BIST_REN : A_MEN & A_REN),
         .address  (A_BIST_EN ? A_BIST_ADDR : A_ADDR),
         .core_dout(core_dout),
+        .dout     (stuck_dout)
+    );
+
+    sram_pattern_fault #(
+        .WIDTH       (WIDTH),
+        .ADDRESS_BITS(ADDRESS_BITS)
+    ) u_pattern_fault (
+        .clk      (A_BIST_EN ? A_BIST_CLK : A_CLK),
+        .read     (A_BIST_EN ? A_BIST_MEN & A_BIST_REN : A_MEN & A_REN),
+        .address  (A_BIST_EN ? A_BIST_ADDR : A_ADDR),
+        .core_dout(stuck_dout),
         .dout     (A_DOUT)
     );
 
 endmodule
 
-// Two-port macro, the fault on the read data of port B alone
+// Two-port macro, the stuck bit on the read data of port B alone and the
+// pattern fault on port A alone, each where only one background reads
 module sram_2p_model #(
     parameter int WIDTH = 32,
     parameter int ADDRESS_BITS = 8
@@ -166,6 +214,7 @@ module sram_2p_model #(
     input  logic [WIDTH-1:0]        B_BIST_BM
 );
 
+    logic [WIDTH-1:0] core_a_dout;
     logic [WIDTH-1:0] core_b_dout;
 
     SRAM_2P_behavioral_bm_bist #(
@@ -179,7 +228,7 @@ module sram_2p_model #(
         .A_ADDR     (A_ADDR),
         .A_DLY      (A_DLY),
         .A_DIN      (A_DIN),
-        .A_DOUT     (A_DOUT),
+        .A_DOUT     (core_a_dout),
         .A_BM       (A_BM),
         .A_BIST_CLK (A_BIST_CLK),
         .A_BIST_EN  (A_BIST_EN),
@@ -218,6 +267,17 @@ module sram_2p_model #(
         .clk    (B_CLK),
         .bist_en(B_BIST_EN),
         .enabled(B_MEN | B_BIST_MEN)
+    );
+
+    sram_pattern_fault #(
+        .WIDTH       (WIDTH),
+        .ADDRESS_BITS(ADDRESS_BITS)
+    ) u_pattern_fault_a (
+        .clk      (A_BIST_EN ? A_BIST_CLK : A_CLK),
+        .read     (A_BIST_EN ? A_BIST_MEN & A_BIST_REN : A_MEN & A_REN),
+        .address  (A_BIST_EN ? A_BIST_ADDR : A_ADDR),
+        .core_dout(core_a_dout),
+        .dout     (A_DOUT)
     );
 
     sram_read_fault #(
