@@ -85,7 +85,11 @@ when a functional or BIST memory enable is high at the clock edge before or
 after a change of its BIST enable, because the macro datasheet allows no
 access in those cycles. With ``+sram_fault`` every model reads bit 21 of row
 37 as 1. The two-port models put the fault on the read data of port B, which
-only the march's second background reads. Without the plusarg the models
+only the march's second background reads. With ``+sram_pattern_fault`` every
+model reads bit 1 of row 36 as 0 while bits 0 to 2 of the stored word are all
+1, a fault that a word of equal bits shows and the checkerboard never does.
+The two-port models put it on the read data of port A, which only the solid
+background reads. Without the plusarg the models
 behave exactly as the kit's, so the other runs and the gate-level simulation
 see the kit's memories.
 
@@ -132,6 +136,11 @@ Runs
        the fail bit of each of the nine macros, and ``bist_fail`` and ``irq``
        must be high. A chip reset then clears ``bist_done``, ``bist_fail``
        and ``BIST_STATUS``
+     - requirement 3, *Caracara-CSR specification*, section Memory test
+   * - ``+test=bist_pattern +sram_pattern_fault``
+     - The same run and checks with the pattern fault in every macro, so
+       that each macro's fail bit shows that its solid background wrote a
+       word of equal bits at row 36
      - requirement 3, *Caracara-CSR specification*, section Memory test
    * - ``+test=spi``
      - Reset values of every register, reads of unmapped addresses and of the
@@ -227,10 +236,16 @@ Results
      - 16 of 20 (80%)
      - 70%
 
+Release 1.0 has the ten runs above without ``bist_pattern``. With that run,
+at commit 278eab9, run ``bench-02`` passed 11 of 11 runs on the RTL and 22 of
+22 on ``clean-06``'s synthesised and final netlists, with the same coverage,
+and the mutant check caught 27 of 30 in the general draw (90%) and 16 of 20
+in control logic. No whole run has been made at that commit.
+
 Coverage
 --------
 
-The sign-off coverage check takes the ten bench runs together. The branches
+The sign-off coverage check takes the bench runs together. The branches
 that no run reaches are listed below. Two of them can
 be reached, but only by runs that are far too long for the testbench.
 
@@ -288,7 +303,10 @@ with the results given under Results. The strong run catches the squarer mutant
 that the other cases never reach. The ``bist_fault`` run catches the BIST
 wrapper mutants that only a faulty macro shows, and the models' idle check
 catches a memory enable left high at a BIST enable change, from port A of
-``u_fft1`` or from the host history read after its slot. Every remaining
+``u_fft1`` or from the host history read after its slot. The
+``bist_pattern`` run catches the mutant that forces the checkerboard onto the
+even words of ``u_fft1`` in the solid background, because that macro's fail
+bit then stays low. Every remaining
 survivor changes nothing at the pins, shows only with an input outside the
 specification or a fault that the specified march cannot find, or changes a
 detail that the specification leaves open, as listed below.
@@ -299,13 +317,6 @@ detail that the specification leaves open, as listed below.
    * - Draw
      - Mutant
      - Why no run catches it
-   * - general
-     - ``sram_dp256x32``, the checkerboard of ``u_fft1`` forced on even words
-     - the first background then writes and expects the checkerboard on the
-       even rows of port A, which a healthy macro and a stuck bit pass and
-       fail alike. Only a fault that depends on the neighbouring bits of a
-       port A word tells the two apart, and March C- is not meant to find
-       such faults
    * - general
      - ``adc_capture``, ``word_valid`` stuck at 1
      - one more sample is written at the first ``adc_clk`` edge after the

@@ -287,3 +287,12 @@ tree, clocks are ideal and parasitics are estimated from placement.
      - n/a
      - n/a
      - n/a
+   * - ``bench-02``
+     - 278eab9, RTL and clean-06's netlists
+     - bench 11 of 11, gatesim 22 of 22, coverage as clean-06, mutants 27 of 30 and 16 of 20
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

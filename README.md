@@ -30,16 +30,25 @@ sealed and filled GDS, the whole `signoff run` with `--record`
 row alone. Every slack, electrical, DRC and LVS item passed, every own
 check passed and all 19 views read back.
 
-Two changes landed after release 1.0, and no whole run has been made at
-them yet. Commit 652aa9c times the functional pins in `shift` against the
-tester's window in place of four exceptions (H1 to H4); run `timing-01`
-read the sign-off timing checks with it on `clean-06`'s final database, and
-all of them passed, and the flow stages that read the shift constraints
-wrote `clean-06`'s databases and lists again. Commit 871e53d runs CI through
-global placement and scan stitching only (run `ci-02`); the placement stage
-that it splits still writes `clean-06`'s placed database, checksum for
-checksum. The next whole `make signoff` is the candidate run for a release
-1.1.
+Four changes landed after release 1.0, and no whole run has been made at
+them yet:
+
+* commit 652aa9c times the functional pins in `shift` against the tester's
+  window in place of four exceptions (H1 to H4). Run `timing-01` read the
+  sign-off timing checks with it on `clean-06`'s final database, and all of
+  them passed; the flow stages that read the shift constraints wrote
+  `clean-06`'s databases and lists again;
+* commit 871e53d runs CI through global placement and scan stitching only
+  (run `ci-02`, 1,043 s). The placement stage that it splits still writes
+  `clean-06`'s placed database, checksum for checksum;
+* commit 5c8adfd runs the flow's reports and the views beside the sign-off
+  run in `make signoff`;
+* commit 278eab9 adds the bench run `bist_pattern`, which catches one more
+  mutant: run `bench-02` passed the bench, coverage and mutant checks on
+  the RTL (27 of 30 in the general draw) and the gate-level simulation on
+  `clean-06`'s netlists (22 of 22).
+
+The next whole `make signoff` is the candidate run for a release 1.1.
 
 | Open item | Figure in `clean-06` | Cause | Stands in |
 |---|---|---|---|
