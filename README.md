@@ -39,8 +39,8 @@ them yet:
   them passed; the flow stages that read the shift constraints wrote
   `clean-06`'s databases and lists again;
 * commit 871e53d runs CI through global placement and scan stitching only
-  (run `ci-02`, 1,043 s). The placement stage that it splits still writes
-  `clean-06`'s placed database, checksum for checksum;
+  (run `ci-02`, 1,043 s and 821 s). The placement stage that it splits
+  still writes `clean-06`'s placed database, checksum for checksum;
 * commit 5c8adfd runs the flow's reports and the views beside the sign-off
   run in `make signoff`;
 * commit 278eab9 adds the bench run `bist_pattern`, which catches one more
@@ -137,9 +137,9 @@ mutants beside the flow through global placement, scan stitching and
 legalisation (`make chains`, without the placement repair), then
 `signoff run --early` and the floorplan check on that database, each part
 with its own log in build/ci/ and its thread count pinned for a 15-core
-machine. A run from a clean clone of commit 871e53d with an empty HOME
-passed in 1,043 s (17.4 min, run `ci-02`), which meets the aim of 20 min.
-Mutants (1,042 s) is the long part. The placement repair and every later
+machine. Runs from clean clones with an empty HOME passed in 1,043 s
+(17.4 min) at commit 871e53d and in 821 s (13.7 min) at 7d819b9 (run
+`ci-02`), which meets the aim of 20 min. Mutants is the long part. The placement repair and every later
 stage run only in `make signoff`.
 
 `make model` runs the reference model's self-checks and writes the bench
