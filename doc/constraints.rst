@@ -13,12 +13,13 @@ Timing budgets.
 
 No exception is a blanket one. Every ``set_false_path`` removes only the
 hold check, and every one of them, like every ``set_max_delay``, names its
-clocks or its ports. In run ``timing-01`` (the sign-off timing checks with
+clocks or its ports. In run ``timing-02`` (the sign-off timing checks with
 these constraint sets on the final database of run ``clean-06``) the sign-off
-exceptions check counted 22, found none without a reason and none that
+exceptions check counted 21, found none without a reason and none that
 matches no path, and reported no blanket exception. Release 1.0 (run
-``clean-06``) has 26, with four more on the functional pins in ``shift``,
-which these sets time as I/O delays instead.
+``clean-06``) has 26: four more on the functional pins in ``shift``, which
+these sets time as I/O delays instead, and a hold false path to
+``scan_out``, whose hold these sets check.
 
 Clocks
 ------
@@ -137,8 +138,8 @@ I/O delays
      - ``scan_in[3:0]``, ``scan_out[3:0]``
      - ``clk`` rise
      - 0.0
-     - Unused in these modes. The zero delay only gives the timer a start
-       or end point.
+     - Unused in these modes. The zero delay gives the timer a start or end
+       point, and ``scan_out`` keeps its hold check against it.
    * - ``shift``
      - ``scan_en``, ``scan_in[3:0]``
      - ``clk`` rise
@@ -278,11 +279,8 @@ data pin, and leaves out the clock latency of both ends.
    * - F17
      - ``set_max_delay`` one core period to ``scan_out[3:0]``
      - ``scan_out`` is meaningful only while ``scan_en`` is 1.
-     - Open, see below
-   * - F18
-     - ``set_false_path -hold`` to ``scan_out[3:0]``
-     - As F17
-     - Open, see below
+     - A bound, not a false or multicycle path. It rests on the board, see
+       below
 
 F3 to F10 stand in place of clock groups. Asynchronous groups would leave the
 Gray pointer into its first synchroniser stage without any bound, as
@@ -346,13 +344,16 @@ netlists with the same check.
 Open items
 ----------
 
-F17 and F18 (``scan_out`` in normal operation) have no testbench assertion
-or proof. They rest on the board, which must not use ``scan_out`` while
-``scan_en`` is 0 (*Caracara-CSR integration notes*, section Timing at the
-pins). That is a rule for the board, not a property of the chip, so no
+F17 (``scan_out`` in normal operation) has no testbench assertion or proof.
+It is a bound and neither a false nor a multicycle path, and its hold check
+stands, but its reason rests on the board, which must not use ``scan_out``
+while ``scan_en`` is 0 (*Caracara-CSR integration notes*, section Timing at
+the pins). That is a rule for the board, not a property of the chip, so no
 bench or proof of the chip can show it. Timed as an ordinary output at one
 core period, ``scan_out`` would miss: its data path alone took 5.65 ns at the
-slow corner in run ``timing-01``, and the clock tree adds 4.27 ns.
+slow corner in run ``timing-01``, and the clock tree adds 4.27 ns. Gating
+``scan_out`` with ``scan_en`` at the end of each chain would make the pins
+constant in these modes and remove F17, at the cost of a new layout.
 
 The tester program must keep to the ``shift`` timing above: scan pins within
 8 ns and functional inputs between 10 ns and 18 ns after each rising edge of
