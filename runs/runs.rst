@@ -296,3 +296,12 @@ tree, clocks are ideal and parasitics are estimated from placement.
      - n/a
      - n/a
      - n/a
+   * - ``timing-02``
+     - 7197207 on clean-06's databases
+     - signoff run --only timing without F18: 8 checks passed, 21 exceptions; placement, tree, ECO and hold stages rebuilt clean-06's databases
+     - +0.034
+     - 0
+     - +0.057 (shift, fast)
+     - n/a
+     - n/a
+     - n/a

@@ -30,7 +30,7 @@ sealed and filled GDS, the whole `signoff run` with `--record`
 row alone. Every slack, electrical, DRC and LVS item passed, every own
 check passed and all 19 views read back.
 
-Four changes landed after release 1.0, and no whole run has been made at
+Five changes landed after release 1.0, and no whole run has been made at
 them yet:
 
 * commit 652aa9c times the functional pins in `shift` against the tester's
@@ -46,7 +46,12 @@ them yet:
 * commit 278eab9 adds the bench run `bist_pattern`, which catches one more
   mutant: run `bench-02` passed the bench, coverage and mutant checks on
   the RTL (27 of 30 in the general draw) and the gate-level simulation on
-  `clean-06`'s netlists (22 of 22).
+  `clean-06`'s netlists (22 of 22);
+* commit 7197207 keeps the hold check of `scan_out` in normal operation in
+  place of a hold false path (F18). Run `timing-02` read the sign-off
+  timing checks with it on `clean-06`'s final database (21 exceptions, all
+  checks passed), and the placement, clock tree, ECO and hold stages on
+  `clean-06`'s inputs wrote `clean-06`'s databases again.
 
 The next whole `make signoff` is the candidate run for a release 1.1.
 
@@ -120,8 +125,8 @@ run's sign-off report.
 Open at release, besides the `tool:` row:
 
 * the exceptions inside one clock that have no testbench assertion or
-  proof (F17, F18, H1 to H4), and the views' limits. H1 to H4 are gone
-  since commit 652aa9c, and F17 and F18 stay (hand-off table below);
+  proof (F17, F18, H1 to H4), and the views' limits. H1 to H4 and F18 are
+  gone since release 1.0, and F17 stays, as a bound (hand-off table below);
 * the bond wires over 2.5 mm, in the same table;
 * the CI time against its aim of 20 min (1,207 s at the landing of
   463d4b7), met since commit 871e53d, under Building and testing.
@@ -172,7 +177,7 @@ diagram, and the IHP SG13G2 kit in `$PDK_ROOT`.
 |---|---|---|
 | GDS with seal ring and fill, LEF, Liberty of each corner, final netlist, SPEF of each corner, SDC of each mode | `make views` into build/views/ | built and read back from `clean-06`'s final database by its `make signoff` (19 of 19 views); not signed off. The Liberty models cover func only, and the slow and fast SPEF carry their scale in the C_UNIT header (1.12 PF, 0.88 PF) |
 | Pad list and bond diagram in a QFN-64 package of 8 x 8 mm at 0.4 mm pitch | *Caracara-CSR pad list* | no wire crosses; 56 of 64 wires are over 2.5 mm, so the package must be confirmed with the assembly house |
-| Constraints with a reason for each exception | *Caracara-CSR timing constraints* | 22 exceptions in run `timing-01` (26 in release 1.0). F17 and F18 (`scan_out` in normal operation) have no testbench assertion or proof: they rest on a board rule, listed there. The functional pins in shift are timed as I/O delays since commit 652aa9c (run `timing-01`), where release 1.0 bounds them by exceptions H1 to H4. F13 and F14 are backed by the BIST output check, which ran in every bench and gate-level run of `clean-06` |
+| Constraints with a reason for each exception | *Caracara-CSR timing constraints* | 21 exceptions in run `timing-02` (26 in release 1.0). F17, the one-period bound of `scan_out` in normal operation, has no testbench assertion or proof: it rests on a board rule, listed there. Its hold check stands since run `timing-02` (release 1.0 removes it with F18), and the functional pins in shift are timed as I/O delays since run `timing-01` (release 1.0 bounds them by exceptions H1 to H4). F13 and F14 are backed by the BIST output check, which ran in every bench and gate-level run of `clean-06` |
 | BIST and scan protocol | *Caracara-CSR integration notes*, section BIST and scan protocol | figures from `clean-06` |
 
 ## Documents
