@@ -118,9 +118,10 @@ whose verdict is given under Status: **not signed off**, SIGNOFF OPEN on
 the `tool:` row alone. Its flow, RTL, constraints, testbench and sign-off
 inputs are those of the run. The commits after it up to 4122c73 add the
 run's records and documents and put the run's figures into the reason of
-the pending row, which changes no check. The two later changes of the
-shift constraints and of CI are given under Status. The figures on this page were taken from the
-run's sign-off report.
+the pending row, which changes no check. The later changes of the
+constraints, CI, `make signoff` and the bench are given under Status. The
+figures on this page were taken from the run's sign-off report, except
+where a later run is named.
 
 Open at release, besides the `tool:` row:
 
