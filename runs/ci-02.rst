@@ -44,9 +44,10 @@ The last lines of the run::
 
 A second run from a clean clone of commit 7d819b9, which adds the
 ``bist_pattern`` bench run, passed in 821 s: chains 321 s, early 180 s,
-check_floorplan 150 s, bench 390 s, coverage 410 s and mutants 821 s. The
-first run may have shared the machine's file cache with fewer of the kit's
-files; no other job ran during either.
+check_floorplan 150 s, bench 390 s, coverage 410 s and mutants 821 s. A third, from a clean clone of commit 05a3080 with the constraints of
+``timing-02``, passed in 768 s. The first run may have shared the machine's
+file cache with fewer of the kit's files; no other job ran during any of
+them.
 
 The aim of 20 minutes is met, with mutants now the longest part. Its bench
 build (a Verilator compile in four groups, about 6 minutes) does not

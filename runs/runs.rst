@@ -279,8 +279,8 @@ tree, clocks are ideal and parasitics are estimated from placement.
      - n/a
      - n/a
    * - ``ci-02``
-     - 871e53d and 7d819b9
-     - ``.ci/run`` from clean clones, empty HOME, flow through scan stitching: CI PASS in 1,043 s and, at 7d819b9, 821 s
+     - 871e53d, 7d819b9 and 05a3080
+     - ``.ci/run`` from clean clones, empty HOME, flow through scan stitching: CI PASS in 1,043 s, 821 s at 7d819b9 and 768 s at 05a3080
      - n/a
      - n/a
      - n/a

@@ -144,8 +144,8 @@ legalisation (`make chains`, without the placement repair), then
 `signoff run --early` and the floorplan check on that database, each part
 with its own log in build/ci/ and its thread count pinned for a 15-core
 machine. Runs from clean clones with an empty HOME passed in 1,043 s
-(17.4 min) at commit 871e53d and in 821 s (13.7 min) at 7d819b9 (run
-`ci-02`), which meets the aim of 20 min. Mutants is the long part. The placement repair and every later
+(17.4 min) at commit 871e53d, 821 s at 7d819b9 and 768 s (12.8 min) at
+05a3080 (run `ci-02`), which meets the aim of 20 min. Mutants is the long part. The placement repair and every later
 stage run only in `make signoff`.
 
 `make model` runs the reference model's self-checks and writes the bench
