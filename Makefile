@@ -110,7 +110,7 @@ signoff: gds
 reports-views:
 	@status=0; \
 	$(MAKE) report NUM_CORES=4 || status=1; \
-	$(MAKE) views VIEWS_THREADS=4 || status=1; \
+	$(MAKE) views || status=1; \
 	exit $$status
 
 signoff-run:

@@ -24,10 +24,16 @@ module sram_enable_check (
 
 endmodule
 
-// Stuck read bit
+// Read faults of one port
+// STUCK: bit 21 of row 37 reads 1 while +sram_fault is given.
+// PATTERN: bit 1 of row 36 reads 0 while bits 0 to 2 of the word are all 1
+// and +sram_pattern_fault is given. A word of equal bits shows it, and the
+// checkerboard background never does.
 module sram_read_fault #(
     parameter int WIDTH = 64,
-    parameter int ADDRESS_BITS = 9
+    parameter int ADDRESS_BITS = 9,
+    parameter bit STUCK = 1'b1,
+    parameter bit PATTERN = 1'b1
 ) (
     input  logic                    clk,
     input  logic                    read,
@@ -36,15 +42,18 @@ module sram_read_fault #(
     output logic [WIDTH-1:0]        dout
 );
 
-    // Bit 21 of row 37 reads 1 while +sram_fault is given
-    localparam int ROW = 37;
-    localparam int BIT = 21;
+    localparam int STUCK_ROW = 37;
+    localparam int STUCK_BIT = 21;
+    localparam int PATTERN_ROW = 36;
 
-    bit                      active = 1'b0;
+    bit                      stuck_active = 1'b0;
+    bit                      pattern_active = 1'b0;
     logic [ADDRESS_BITS-1:0] read_address = '0;
+    logic [WIDTH-1:0]        stuck_dout;
 
     initial begin
-        active = $test$plusargs("sram_fault");
+        stuck_active   = STUCK && $test$plusargs("sram_fault");
+        pattern_active = PATTERN && $test$plusargs("sram_pattern_fault");
     end
 
     always @(posedge clk) begin
@@ -53,42 +62,10 @@ module sram_read_fault #(
         end
     end
 
-    assign dout = (active && read_address == ADDRESS_BITS'(ROW)) ? core_dout | (WIDTH'(1) << BIT) : core_dout;
-
-endmodule
-
-// Read bit that depends on its neighbours
-module sram_pattern_fault #(
-    parameter int WIDTH = 64,
-    parameter int ADDRESS_BITS = 9
-) (
-    input  logic                    clk,
-    input  logic                    read,
-    input  logic [ADDRESS_BITS-1:0] address,
-    input  logic [WIDTH-1:0]        core_dout,
-    output logic [WIDTH-1:0]        dout
-);
-
-    // Bit 1 of row 36 reads 0 while bits 0 to 2 of the word are all 1 and
-    // +sram_pattern_fault is given. A word of equal bits shows it, and the
-    // checkerboard background never does.
-    localparam int ROW = 36;
-
-    bit                      active = 1'b0;
-    logic [ADDRESS_BITS-1:0] read_address = '0;
-
-    initial begin
-        active = $test$plusargs("sram_pattern_fault");
-    end
-
-    always @(posedge clk) begin
-        if (read) begin
-            read_address <= address;
-        end
-    end
-
-    assign dout = (active && read_address == ADDRESS_BITS'(ROW) && core_dout[2:0] == 3'b111) ?
-                  core_dout & ~WIDTH'(2) : core_dout;
+    assign stuck_dout = (stuck_active && read_address == ADDRESS_BITS'(STUCK_ROW)) ?
+                        core_dout | (WIDTH'(1) << STUCK_BIT) : core_dout;
+    assign dout = (pattern_active && read_address == ADDRESS_BITS'(PATTERN_ROW) && stuck_dout[2:0] == 3'b111) ?
+                  stuck_dout & ~WIDTH'(2) : stuck_dout;
 
 endmodule
 
@@ -117,7 +94,6 @@ module sram_1p_model #(
 );
 
     logic [WIDTH-1:0] core_dout;
-    logic [WIDTH-1:0] stuck_dout;
 
     SRAM_1P_behavioral_bm_bist #(
         .P_DATA_WIDTH(WIDTH),
@@ -156,17 +132,6 @@ module sram_1p_model #(
         .read     (A_BIST_EN ? A_BIST_MEN & A_BIST_REN : A_MEN & A_REN),
         .address  (A_BIST_EN ? A_BIST_ADDR : A_ADDR),
         .core_dout(core_dout),
-        .dout     (stuck_dout)
-    );
-
-    sram_pattern_fault #(
-        .WIDTH       (WIDTH),
-        .ADDRESS_BITS(ADDRESS_BITS)
-    ) u_pattern_fault (
-        .clk      (A_BIST_EN ? A_BIST_CLK : A_CLK),
-        .read     (A_BIST_EN ? A_BIST_MEN & A_BIST_REN : A_MEN & A_REN),
-        .address  (A_BIST_EN ? A_BIST_ADDR : A_ADDR),
-        .core_dout(stuck_dout),
         .dout     (A_DOUT)
     );
 
@@ -269,10 +234,11 @@ module sram_2p_model #(
         .enabled(B_MEN | B_BIST_MEN)
     );
 
-    sram_pattern_fault #(
+    sram_read_fault #(
         .WIDTH       (WIDTH),
-        .ADDRESS_BITS(ADDRESS_BITS)
-    ) u_pattern_fault_a (
+        .ADDRESS_BITS(ADDRESS_BITS),
+        .STUCK       (1'b0)
+    ) u_read_fault_a (
         .clk      (A_BIST_EN ? A_BIST_CLK : A_CLK),
         .read     (A_BIST_EN ? A_BIST_MEN & A_BIST_REN : A_MEN & A_REN),
         .address  (A_BIST_EN ? A_BIST_ADDR : A_ADDR),
@@ -282,7 +248,8 @@ module sram_2p_model #(
 
     sram_read_fault #(
         .WIDTH       (WIDTH),
-        .ADDRESS_BITS(ADDRESS_BITS)
+        .ADDRESS_BITS(ADDRESS_BITS),
+        .PATTERN     (1'b0)
     ) u_read_fault_b (
         .clk      (B_BIST_EN ? B_BIST_CLK : B_CLK),
         .read     (B_BIST_EN ? B_BIST_MEN & B_BIST_REN : B_MEN & B_REN),
