@@ -52,3 +52,8 @@ to fail on a bad design::
 The other seven survivors are those of ``clean-06``. The mutant check took
 1,269 s at 10 jobs beside the gate-level run, and the bench's runs took
 53 s in all against the sign-off command's guideline of 40 s.
+
+Commit 9d52dab then merged the two read-fault modules of the models into one,
+with the fault kinds as parameters of each port, and changed no fault. At
+9d52dab ``make bench`` passed again (16 of 16 items) and ``make mutants`` gave
+the same 27 of 30 and 16 of 20, with mutant 32 caught by the same run.

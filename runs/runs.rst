@@ -305,3 +305,12 @@ tree, clocks are ideal and parasitics are estimated from placement.
      - n/a
      - n/a
      - n/a
+   * - ``views-02``
+     - 1338334 on a copy of clean-06's flow folder
+     - ``make reports-views`` alone: reports and 19 of 19 views read back
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

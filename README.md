@@ -42,7 +42,8 @@ them yet:
   (run `ci-02`, 1,043 s and 821 s). The placement stage that it splits
   still writes `clean-06`'s placed database, checksum for checksum;
 * commit 5c8adfd runs the flow's reports and the views beside the sign-off
-  run in `make signoff`;
+  run in `make signoff`; the new target alone built and read back all 19
+  views from a copy of `clean-06`'s flow folder (run `views-02`);
 * commit 278eab9 adds the bench run `bist_pattern`, which catches one more
   mutant: run `bench-02` passed the bench, coverage and mutant checks on
   the RTL (27 of 30 in the general draw) and the gate-level simulation on
