@@ -3,7 +3,7 @@
 SIGNOFF_JOBS ?= 8
 SIGNOFF_CONFIG = signoff/caracara.toml
 
-.PHONY: all ci bench coverage mutants early signoff signoff-run reports-views views bond-diagram lock help
+.PHONY: all ci bench coverage mutants early signoff signoff-run reports-views views tree-power bond-diagram lock help
 
 all: place
 
@@ -21,6 +21,7 @@ help:
 	@echo "make ci           what continuous integration runs"
 	@echo "make signoff      every stage to GDS, signoff run, own checks, reports and views"
 	@echo "make views        hand-off views from the final database"
+	@echo "make tree-power   clock tree power of a stage with a sign-off run's activity"
 	@echo "make bond-diagram bond diagram in the QFN-64 package, fails on a flagged wire"
 
 lock:
@@ -143,6 +144,14 @@ views: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6_final
 	done
 	$(VIEWS_ENV) $(KLAYOUT_PYTHON) $(CARACARA_ROOT)/scripts/read_views.py --views $(VIEWS_DIR) \
 	  --read-script $(CARACARA_ROOT)/scripts/read_views.tcl
+
+# Clock tree power of a stage, outside the sign-off
+# The estimate takes the activity of an earlier sign-off run (SIGNOFF_RUN).
+TREE_STAGE ?= 6_2_cts.odb
+SIGNOFF_RUN ?= $(CARACARA_ROOT)/build/signoff/caracara
+tree-power:
+	$(VIEWS_ENV) SIGNOFF_RUN=$(SIGNOFF_RUN) TREE_STAGE=$(TREE_STAGE) \
+	  openroad -no_init -threads 2 -exit $(CARACARA_ROOT)/scripts/tree_power.tcl
 
 # Bond diagram of the final database, outside the sign-off
 # Keep the database out of the prerequisites to avoid starting the flow from here

@@ -38,87 +38,99 @@ proc below { iterm } {
   return [list {} {}]
 }
 
-# Give the register clock pins below a net, through clock gates
-proc registers_below { net } {
-  set registers {}
-  foreach load [net_loads $net] {
-    lassign [below $load] more gates
-    lappend registers {*}$more
-    foreach gate $gates {
-      lappend registers {*}[registers_below [[$gate findITerm GCLK] getNet]]
+# Give the place of the load nearest the centre of a group
+# A group's centre can fall inside a macro, from where legalisation moves a
+# cell hundreds of um. Loads are {iterm x y}.
+proc central_load { placed } {
+  set count [llength $placed]
+  set centre_x [expr {[::tcl::mathop::+ {*}[lmap load $placed { lindex $load 1 }]] / double($count)}]
+  set centre_y [expr {[::tcl::mathop::+ {*}[lmap load $placed { lindex $load 2 }]] / double($count)}]
+  set best ""
+  foreach load $placed {
+    lassign $load iterm x y
+    set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+    if { $best eq "" || $distance < $best_distance } {
+      set best [list $x $y]
+      set best_distance $distance
     }
+  }
+  return $best
+}
+
+# Give the register clock pins below a tree pin or a net, through clock gates
+proc registers_at { iterm } {
+  lassign [below $iterm] registers gates
+  foreach gate $gates {
+    lappend registers {*}[registers_below [[$gate findITerm GCLK] getNet]]
   }
   return $registers
 }
 
-# Plan the delays below a net and give the latency that it settles at
-proc plan_delays { net } {
-  global planned
-  set branches {}
-  set latest 0.0
+proc registers_below { net } {
+  set registers {}
   foreach load [net_loads $net] {
-    lassign [below $load] registers gates
-    set arrivals [lmap pin $registers { dict get [rise_arrivals $pin] slow }]
-    if { [llength $arrivals] } {
-      set mean [expr {[::tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-      set latest [expr {max($latest, $mean)}]
-      if { ![llength $gates] } {
-        lappend branches [list $load $mean]
-      }
-    }
-    foreach gate $gates {
-      set late [plan_delays [[$gate findITerm GCLK] getNet]]
-      set latest [expr {max($latest, $late)}]
-      lappend branches [list [$gate findITerm CLK] $late]
-    }
+    lappend registers {*}[registers_at $load]
   }
-  foreach branch $branches {
-    lassign $branch load late
-    dict set planned $load [expr {$latest - $late}]
-  }
-  return $latest
+  return $registers
 }
 
-# Move the delay common to a tree buffer's loads up to its input
-proc hoist { iterm } {
-  global planned
-  set own [expr {[dict exists $planned $iterm] ? [dict get $planned $iterm] : 0.0}]
-  set inst [$iterm getInst]
-  if { ![tree_buffer $inst] } {
-    return $own
+# Lift the subtrees at the first branching below a clock root
+# The earliest subtree gets one cell at its input at a time, until every
+# subtree's mean register arrival at the slow corner is within half a step of
+# the latest. Each new cell is named prefix_N. Gives the latest mean arrival
+# and the cells added.
+proc lift_subtrees { root cell step prefix } {
+  set net $root
+  while { [llength [set loads [net_loads $net]]] == 1 && [tree_buffer [[lindex $loads 0] getInst]] } {
+    set net [[[[lindex $loads 0] getInst] findITerm X] getNet]
   }
-  set loads [net_loads [[$inst findITerm X] getNet]]
-  set needs [lmap load $loads { hoist $load }]
-  set common [tcl::mathfunc::min {*}$needs]
-  foreach load $loads need $needs {
-    dict set planned $load [expr {$need - $common}]
+  set groups {}
+  foreach load $loads {
+    set pins [registers_at $load]
+    if { [llength $pins] } {
+      lappend groups [list $load $pins]
+    }
   }
-  dict set planned $iterm [expr {$own + $common}]
-  return [expr {$own + $common}]
-}
-
-# Insert the planned delays below a clock root with one cell
-# Delays are rounded to whole cells of about step seconds, and each new cell
-# is named prefix_N. Gives the latest group's latency and the cells added.
-proc balance_clock { root cell step rounding prefix } {
-  global planned
-  set planned [dict create]
-  set latest [plan_delays $root]
-  foreach load [net_loads $root] {
-    hoist $load
-  }
-  set added 0
-  dict for {load delay} $planned {
-    set count [expr {int([tcl::mathfunc::$rounding [expr {$delay / $step}]])}]
+  for { set added 0 } { $added < 12 } { incr added } {
+    set means [lmap group $groups { mean_arrival [lindex $group 1] }]
+    set latest [tcl::mathfunc::max {*}$means]
+    set earliest [tcl::mathfunc::min {*}$means]
+    if { $latest - $earliest < $step / 2 } break
+    set load [lindex $groups [lsearch -exact -real $means $earliest] 0]
     lassign [$load getAvgXY] ok x y
-    for {set index 0} {$index < $count} {incr index} {
-      insert_buffer -buffer_cell $cell -load_pins [list [sta_pin $load]] \
-        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
-        -buffer_name ${prefix}_$::balance_count -net_name ${prefix}_$::balance_count
-      incr ::balance_count
-      incr added
-    }
+    insert_buffer -buffer_cell $cell -load_pins [list [sta_pin $load]] \
+      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+      -buffer_name ${prefix}_$::balance_count -net_name ${prefix}_$::balance_count
+    incr ::balance_count
+    estimate_parasitics -placement
   }
   return [list $latest $added]
+}
+# Give the tree net above a register that arrives by a target time
+# The walk goes up from the register's net and skips the nets below a clock
+# gate, which are gated. It gives the first net whose driver arrives at the
+# slow corner by the target, or the highest one found.
+proc tree_net_before { iterm target } {
+  set chain {}
+  set net [$iterm getNet]
+  while { $net ne "NULL" } {
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" } break
+    if { [clock_gate [$driver getInst]] } {
+      set chain {}
+      set net [[[$driver getInst] findITerm CLK] getNet]
+      continue
+    }
+    lappend chain [list $net [dict get [rise_arrivals [sta_pin $driver]] slow]]
+    if { ![tree_buffer [$driver getInst]] } break
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  foreach link $chain {
+    lassign $link candidate arrival
+    if { $arrival <= $target } {
+      return $candidate
+    }
+  }
+  return [lindex $chain end 0]
 }
 set ::balance_count 0

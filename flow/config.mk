@@ -65,7 +65,8 @@ export MAX_ROUTING_LAYER = Metal5
 export PLACE_DENSITY = 0.66
 
 # Clock tree trunk buffer spacing (um)
-export CTS_BUF_DISTANCE ?= 150
+# At 150 um the trunk took 16 buffers from the pad to a leaf (run clock-02).
+export CTS_BUF_DISTANCE ?= 250
 
 # Clock routing layers
 # An empty list leaves the tree on the signal layers. On Metal2 and Metal3

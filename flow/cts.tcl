@@ -1,6 +1,7 @@
 # Caracara-CSR clock tree
 
 source $::env(CARACARA_ROOT)/flow/common.tcl
+source $::env(CARACARA_ROOT)/flow/clock_balance.tcl
 load_stage 5_place.odb
 set block [ord::get_db_block]
 
@@ -19,94 +20,167 @@ foreach inst [$block getInsts] {
 }
 puts "SRAM clock pins taken off the tree: [llength [concat {*}[dict values $sram_clocks]]]"
 
-# Clone each clock gate whose registers lie in more than one band
-# A gate's subtree that crosses a macro row needs long clock wires around
-# the macros, which put the detector's registers up to 1.5 ns behind the
-# rest once routed. Each band gets its own copy of the gate, placed at the
-# centre of the loads that it takes over. A load in a corridor belongs to
-# the band whose edge is nearest. Only rows of two macros divide bands, and
-# rows less than a halo apart make one wall.
-set rows [dict create]
-foreach inst [$block getInsts] {
-  if { [[$inst getMaster] isBlock] } {
-    dict lappend rows [[$inst getBBox] yMin] [[$inst getBBox] yMax]
+# Take the test clock muxes' clk inputs off the clock net
+# The tree builder would hang them on a leaf of the gate tree, and their
+# branches, which are trees of their own, then came 1.1 ns after the clk
+# registers in shift. They join the tree again once it is balanced.
+set test_muxes {u_core/u_adc_clk_mux/u_mux u_core/u_spi_clk_mux/u_mux}
+set mux_clocks {}
+foreach mux $test_muxes {
+  set iterm [sta::sta_to_db_pin [get_pins $mux/A1]]
+  if { [$iterm getNet] ne [[[$block findInst u_pad_clk] findITerm p2c] getNet] } {
+    error "$mux/A1 does not take the clk pad's net"
   }
+  lappend mux_clocks $iterm
+  $iterm disconnect
 }
-set walls {}
-foreach low [lsort -integer [dict keys $rows]] {
-  if { [llength [dict get $rows $low]] < 2 } continue
-  set high [tcl::mathfunc::max {*}[dict get $rows $low]]
-  if { [llength $walls] && $low - [lindex $walls end 1] < $::env(MACRO_HALO) * [$block getDefUnits] } {
-    lset walls end 1 [expr {max($high, [lindex $walls end 1])}]
-  } else {
-    lappend walls [list $low $high]
+
+# Merge each gate that sits behind another gate into it
+# A register behind two gates waits for two gate subtrees, which the tree
+# builder balances one at a time. The inner gate takes the ungated clock
+# instead, and its enable is ANDed with the outer gate's. Both latches are
+# open while the clock is low, so the gated clock is the same, provided that
+# both gates take the same test enable.
+proc net_source { net } {
+  while { [set driver [$net getFirstOutput]] ne "NULL" } {
+    set inst [$driver getInst]
+    if { ![string match sg13g2_buf_* [[$inst getMaster] getName]] } break
+    set net [[$inst findITerm A] getNet]
   }
-}
-proc load_band { iterm } {
-  global walls
-  lassign [[$iterm getInst] getLocation] x y
-  set band 0
-  foreach wall $walls {
-    lassign $wall low high
-    if { $y >= $high || ($y > $low && $y - $low > $high - $y) } {
-      incr band
-    }
-  }
-  return $band
+  return $net
 }
 set gate_master [[ord::get_db] findMaster sg13g2_slgcp_1]
-set clones 0
+set and_master [[ord::get_db] findMaster sg13g2_and2_1]
+set merged 0
 foreach gate [$block getInsts] {
   if { [$gate getMaster] ne $gate_master } continue
-  set output [[$gate findITerm GCLK] getNet]
-  set groups [dict create]
-  foreach iterm [$output getITerms] {
-    if { ![$iterm isOutputSignal] } {
-      dict lappend groups [load_band $iterm] $iterm
-    }
+  set driver [[[$gate findITerm CLK] getNet] getFirstOutput]
+  if { $driver eq "NULL" || [[$driver getInst] getMaster] ne $gate_master } continue
+  set outer [$driver getInst]
+  set outer_driver [[[$outer findITerm CLK] getNet] getFirstOutput]
+  if { $outer_driver ne "NULL" && [[$outer_driver getInst] getMaster] eq $gate_master } {
+    error "[$gate getName] sits behind two gates"
   }
-  if { [dict size $groups] < 2 } continue
-  set largest [lindex [lsort -integer -decreasing -index 1 [lmap {band loads} $groups { list $band [llength $loads] }]] 0 0]
-  dict for {band loads} $groups {
-    if { $band == $largest } continue
-    set name [$gate getName]_band$band
-    set clone [odb::dbInst_create $block $gate_master $name]
-    foreach pin {CLK GATE SCE} {
-      [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+  if { [net_source [[$outer findITerm SCE] getNet]] ne [net_source [[$gate findITerm SCE] getNet]] } {
+    error "[$gate getName] and [$outer getName] take different test enables"
+  }
+  set name [$gate getName]_enable
+  set and [odb::dbInst_create $block $and_master $name]
+  set net [odb::dbNet_create $block $name]
+  [$and findITerm A] connect [[$outer findITerm GATE] getNet]
+  [$and findITerm B] connect [[$gate findITerm GATE] getNet]
+  [$gate findITerm GATE] disconnect
+  [$gate findITerm GATE] connect $net
+  [$and findITerm X] connect $net
+  [$gate findITerm CLK] disconnect
+  [$gate findITerm CLK] connect [[$outer findITerm CLK] getNet]
+  $and setLocation {*}[$gate getLocation]
+  $and setPlacementStatus PLACED
+  incr merged
+}
+puts "Gates merged into the gate above them: $merged"
+
+# Give each gate copy one region of its registers
+# Each copy sits in the region that it gates and drives a buf_4 for each
+# leaf cluster there, so that every gated register is a gate and a buffer
+# from the tree. The tree builder then takes the copies' clock pins as sinks
+# beside the ungated registers. The registers of one enable are scattered,
+# about three to a 60 um cluster, and every copy's clock pin toggles in
+# every cycle. A copy for each leaf cluster (2,558 gates, run clock-02) gave
+# 71% more clock power than release 1.0, so a copy takes up to 40 registers
+# within 200 um, which its weak output (0.26 ns into 23 fF at the slow
+# corner) still drives through five buffers at most.
+proc leaf_clusters { placed size span } {
+  set xs [lmap load $placed { lindex $load 1 }]
+  set ys [lmap load $placed { lindex $load 2 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set count [llength $placed]
+  if { $count <= $size && $width + $height <= $span } {
+    return [list $placed]
+  }
+  set parts [expr {max(2, ($count + $size - 1) / $size)}]
+  set placed [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $placed]
+  set first [expr {$count * ($parts / 2) / $parts}]
+  return [concat [leaf_clusters [lrange $placed 0 $first-1] $size $span] \
+                 [leaf_clusters [lrange $placed $first end] $size $span]]
+}
+set dbu [$block getDefUnits]
+set leaf_master [[ord::get_db] findMaster sg13g2_buf_4]
+set gates [lmap inst [$block getInsts] { expr {[$inst getMaster] eq $gate_master ? $inst : [continue]} }]
+set copies 0
+set leaf_buffers 0
+foreach gate $gates {
+  set loads [net_loads [[$gate findITerm GCLK] getNet]]
+  if { ![llength $loads] } {
+    odb::dbInst_destroy $gate
+    continue
+  }
+  set placed [lmap iterm $loads { list $iterm {*}[[$iterm getInst] getLocation] }]
+  set index 0
+  foreach region [leaf_clusters $placed 40 [expr {200 * $dbu}]] {
+    set copy $gate
+    if { $index > 0 } {
+      set name [$gate getName]_leaf$index
+      set copy [odb::dbInst_create $block $gate_master $name]
+      foreach pin {CLK GATE SCE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block ${name}_gclk]
+      $net setSigType CLOCK
+      [$copy findITerm GCLK] connect $net
+      foreach load $region {
+        [lindex $load 0] disconnect
+        [lindex $load 0] connect $net
+      }
+      incr copies
     }
-    set net [odb::dbNet_create $block ${name}_gclk]
-    $net setSigType CLOCK
-    [$clone findITerm GCLK] connect $net
-    set sum_x 0
-    set sum_y 0
-    foreach iterm $loads {
-      $iterm disconnect
-      $iterm connect $net
-      lassign [[$iterm getInst] getLocation] x y
-      incr sum_x $x
-      incr sum_y $y
+    $copy setLocation {*}[central_load $region]
+    $copy setPlacementStatus PLACED
+
+    # Buffer each leaf cluster of the region
+    set gated_clock [[$copy findITerm GCLK] getNet]
+    set sub 0
+    foreach cluster [leaf_clusters $region 8 [expr {100 * $dbu}]] {
+      set name [$copy getName]_buf$sub
+      set buffer [odb::dbInst_create $block $leaf_master $name]
+      [$buffer findITerm A] connect $gated_clock
+      set net [odb::dbNet_create $block $name]
+      $net setSigType CLOCK
+      [$buffer findITerm X] connect $net
+      foreach load $cluster {
+        [lindex $load 0] disconnect
+        [lindex $load 0] connect $net
+      }
+      $buffer setLocation {*}[central_load $cluster]
+      $buffer setPlacementStatus PLACED
+      incr sub
+      incr leaf_buffers
     }
-    $clone setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
-    $clone setPlacementStatus PLACED
-    incr clones
+    incr index
   }
 }
 global_connect
 detailed_placement
-puts "Clock gate copies, one for each further band: $clones"
+puts "Gate copies: $copies more than the [llength $gates] gates, with $leaf_buffers leaf buffers"
 
 # Build the tree
 # The Liberty fanout limit of 8 holds on clock nets too, so every cluster
-# takes 8 sinks at most. The tree builder finds no layout for its dummy
-# loads here (CTS-0118), so it balances without them.
-clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 \
-  -sink_clustering_max_diameter 60 -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
+# takes 8 sinks at most, within 100 um. The tree builder finds no layout for
+# its dummy loads here (CTS-0118), so it balances without them. Only the
+# root nets are named, so that the gated nets get no buffers of their own.
+set root_nets {}
+foreach pin [list u_pad_clk/p2c {*}[lmap mux $test_muxes { string cat $mux /X }]] {
+  lappend root_nets [[[sta::sta_to_db_pin [get_pins $pin]] getNet] getName]
+}
+clock_tree_synthesis -clk_nets [join $root_nets] -sink_clustering_enable -sink_clustering_size 8 \
+  -sink_clustering_max_diameter 100 -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
   -buf_list {sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8 \
   -sink_clustering_buffer sg13g2_buf_4 -dont_use_dummy_load -obstruction_aware \
   -repair_clock_nets
 
 # Split a tree buffer's loads into groups along their longer spread
-# Each group gets a buffer of the same size at its centre.
+# Each group gets a buffer of the same size at its central load.
 proc split_loads { inst groups suffix } {
   set block [ord::get_db_block]
   set dbu [$block getDefUnits]
@@ -122,24 +196,16 @@ proc split_loads { inst groups suffix } {
   set added 0
   for { set first 0 } { $first < [llength $placed] } { incr first $size } {
     set group [lrange $placed $first [expr {$first + $size - 1}]]
-    set sum_x 0
-    set sum_y 0
-    foreach load $group {
-      incr sum_x [lindex $load 1]
-      incr sum_y [lindex $load 2]
-    }
+    lassign [central_load $group] x y
     set name [$inst getName]_${suffix}$first
     insert_buffer -buffer_cell [[$inst getMaster] getName] \
       -load_pins [lmap load $group { sta_pin [lindex $load 0] }] \
-      -location [list [expr {$sum_x / double([llength $group]) / $dbu}] \
-                      [expr {$sum_y / double([llength $group]) / $dbu}]] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
       -buffer_name $name -net_name $name
     incr added
   }
   return $added
 }
-source $::env(CARACARA_ROOT)/flow/clock_balance.tcl
-
 # List the clock tree buffers
 proc clock_tree_buffers { } {
   set found {}
@@ -172,7 +238,6 @@ puts "Clock buffers added to keep tree fanout at eight: $splits"
 # pin takes the whole net, so the pad sees a short wire only.
 set pad_pin [[$block findInst u_pad_clk] findITerm p2c]
 lassign [$pad_pin getAvgXY] ok pad_x pad_y
-set dbu [$block getDefUnits]
 set root_buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell sg13g2_buf_16 \
   -buffer_name clock_root_clk -net_name clock_root_clk \
   -load_pins [lmap iterm [net_loads [$pad_pin getNet]] { sta_pin $iterm }] \
@@ -216,28 +281,83 @@ for { set round 0 } { $round < 2 } { incr round } {
   puts "Clock slew round $round: $splits buffers added"
 }
 
-# Balance the gated branches
-# The tree builder balances each clock gate's subtree on its own, so the
-# registers behind one or two gates arrived up to 3.5 ns after the ungated
-# ones. Working up from the innermost gates, each register subtree and each
-# gate is given the delay that lifts it to the latest group beside it. The
-# delay common to all loads of a tree buffer moves up to the buffer's input.
-# Delay cells of about 0.65 ns make the coarse steps, and buffers of about
-# 0.12 ns take up the rest once the coarse cells are legalised.
-# The plan starts below the root buffer. A load that holds both ungated
-# registers and gates gets no delay of its own, so with the pad's net as the
-# root the ungated registers stayed 1.3 ns early (run clean-03, stopped).
+# Lift the early subtrees of each clock
+# The gate copies and the ungated registers hang on subtrees of their own
+# below each root, and registers behind a gate see its delay as well. The
+# earliest subtree at the first branching below a root gets a buffer at its
+# input, one at a time, until every subtree's registers arrive within half
+# a buffer of the latest subtree's.
 set clock_root [[$root_buffer findITerm X] getNet]
-
-set inserted 0
-foreach {delay_cell delay_step rounding} {sg13g2_dlygate4sd3_1 0.65e-9 floor sg13g2_buf_4 0.12e-9 round} {
-  lassign [balance_clock $clock_root $delay_cell $delay_step $rounding clock_delay] latest added
-  incr inserted $added
-  detailed_placement
-  estimate_parasitics -placement
-  puts [format "Balance with %s: latest group at %.3f ns, %d delay cells in all" $delay_cell \
-    [expr {$latest * 1e9}] $inserted]
+set roots [list $clock_root]
+foreach mux $test_muxes {
+  lappend roots [[sta::sta_to_db_pin [get_pins $mux/X]] getNet]
 }
+foreach root $roots {
+  lassign [lift_subtrees $root sg13g2_buf_4 0.12e-9 clock_delay] latest added
+  puts [format "Lift below %s: latest subtree at %.3f ns, %d buffers" [$root getName] \
+    [expr {$latest * 1e9}] $added]
+}
+detailed_placement
+estimate_parasitics -placement
+
+# Lift the early leaves of clk
+# A leaf buffer whose registers arrive more than 0.2 ns ahead of the mean of
+# all clk registers at the slow corner gets a buffer at its input for each
+# 0.12 ns beyond 0.08 ns.
+set clk_pins {}
+foreach pin [register_clock_sinks] {
+  if { [get_full_name [lindex [get_property $pin clocks] 0]] eq "clk" } {
+    lappend clk_pins $pin
+  }
+}
+set clk_mean [mean_arrival $clk_pins]
+set leaves [dict create]
+foreach pin $clk_pins {
+  dict lappend leaves [[[[sta::sta_to_db_pin $pin] getNet] getFirstOutput] getInst] $pin
+}
+set lifted 0
+dict for {leaf pins} $leaves {
+  if { ![tree_buffer $leaf] } continue
+  set count [expr {int(floor(($clk_mean - [mean_arrival $pins] - 0.08e-9) / 0.12e-9))}]
+  lassign [$leaf getLocation] x y
+  for { set index 0 } { $index < $count } { incr index } {
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list [sta_pin [$leaf findITerm A]]] \
+      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+      -buffer_name clock_delay_$::balance_count -net_name clock_delay_$::balance_count
+    incr ::balance_count
+    incr lifted
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+puts [format "Early leaves of clk lifted toward the mean of %.3f ns: %d buffers" [expr {$clk_mean * 1e9}] $lifted]
+
+# Hang each test clock mux on the clk tree ahead of its branch
+# In shift each mux passes clk to a tree of its own, so its clk input joins
+# the tree net near the mux that arrives that tree's depth and the mux's
+# delay ahead of the mean of the clk registers.
+set mux_delay 0.15e-9
+foreach iterm $mux_clocks {
+  set output [[$iterm getInst] findITerm X]
+  set branch [expr {[mean_arrival [registers_below [$output getNet]]] -
+                    [dict get [rise_arrivals [sta_pin $output]] slow]}]
+  set target [expr {$clk_mean - $branch - $mux_delay}]
+  lassign [$iterm getAvgXY] ok mux_x mux_y
+  set nearest ""
+  foreach pin $clk_pins {
+    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+    set distance [expr {abs($x - $mux_x) + abs($y - $mux_y)}]
+    if { $nearest eq "" || $distance < $nearest_distance } {
+      set nearest [sta::sta_to_db_pin $pin]
+      set nearest_distance $distance
+    }
+  }
+  set chosen [tree_net_before $nearest $target]
+  $iterm connect $chosen
+  puts [format "%s joins %s, branch %.3f ns deep, target %.3f ns" [plain_name [$iterm getInst]] \
+    [$chosen getName] [expr {$branch * 1e9}] [expr {$target * 1e9}]]
+}
+estimate_parasitics -placement
 
 # Hang each SRAM on the register tree ahead of its wrapper
 # The read takes up to 6.7 ns and the macro inputs need up to 1.05 ns of
@@ -276,30 +396,7 @@ dict for {macro pins} $sram_clocks {
   set target [expr {$reference - $sram_lead - $buffer_delay}]
 
   # Walk up the tree from that register
-  # Nets below a clock gate are gated, so only nets above the last gate count.
-  set chain {}
-  set net [$nearest getNet]
-  while { $net ne "NULL" } {
-    set driver [$net getFirstOutput]
-    if { $driver eq "NULL" } break
-    set master [[$driver getInst] getMaster]
-    if { [string match *lgcp* [$master getName]] } {
-      set chain {}
-      set net [[[$driver getInst] findITerm CLK] getNet]
-      continue
-    }
-    lappend chain [list $net [dict get [rise_arrivals [sta_pin $driver]] slow]]
-    if { ![tree_buffer [$driver getInst]] } break
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-  set chosen [lindex $chain end 0]
-  foreach link $chain {
-    lassign $link candidate arrival
-    if { $arrival <= $target } {
-      set chosen $candidate
-      break
-    }
-  }
+  set chosen [tree_net_before $nearest $target]
   dict set sram_nets $macro $chosen
   puts [format "%-12s joins %s, wrapper registers at %.3f ns, target %.3f ns" [file tail $wrapper] \
     [$chosen getName] [expr {$reference * 1e9}] [expr {($target + $buffer_delay) * 1e9}]]

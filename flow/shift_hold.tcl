@@ -13,9 +13,10 @@ estimate_parasitics -placement
 # In shift the adc_clk and spi_sck registers take clk through their test
 # clock muxes, whose trees are short. In run route-01 the spi_sck registers
 # were clocked 1.47 ns ahead of the mean of all registers at the slow
-# corner. Delay cells between the clk tree and each mux's clk input lift
-# the branch's mean arrival to the mean of the other clk registers. The
-# functional modes select the other mux input and are not changed.
+# corner. Buffers of about 0.12 ns between the clock root and each mux's clk
+# input lift the branch's mean arrival to the mean of the other clk
+# registers. The functional modes select the other mux input and are not
+# changed.
 source $::env(CARACARA_ROOT)/flow/clock_balance.tcl
 set muxes {u_core/u_adc_clk_mux/u_mux u_core/u_spi_clk_mux/u_mux}
 set branch_pins [dict create]
@@ -37,22 +38,19 @@ foreach pin [register_clock_sinks] {
 set target [mean_arrival $other_pins]
 dict for {mux pins} $branch_pins {
   set added 0
-  foreach {cell step} {sg13g2_dlygate4sd3_1 0.6e-9 sg13g2_buf_4 0.12e-9} {
-    set cells 0
-    while { $target - [mean_arrival $pins] > $step } {
-      if { [incr cells] > 8 } {
-        error "$mux: eight $cell cells did not reach the target"
-      }
-      set input [get_pins $mux/A1]
-      set name shift_delay_[string map {/ _} [file dirname $mux]]_$added
-      lassign [[sta::sta_to_db_pin $input] getAvgXY] ok x y
-      insert_buffer -buffer_cell $cell -load_pins $input -buffer_name $name -net_name $name \
-        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
-      estimate_parasitics -placement
-      incr added
+  while { $target - [mean_arrival $pins] > 0.06e-9 } {
+    if { $added == 12 } {
+      error "$mux: twelve buffers did not reach the target"
     }
+    set input [get_pins $mux/A1]
+    set name shift_delay_[string map {/ _} [file dirname $mux]]_$added
+    lassign [[sta::sta_to_db_pin $input] getAvgXY] ok x y
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $input -buffer_name $name -net_name $name \
+      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+    estimate_parasitics -placement
+    incr added
   }
-  puts [format "%s: %d registers at %.3f ns against %.3f ns, %d delay cells" $mux [llength $pins] \
+  puts [format "%s: %d registers at %.3f ns against %.3f ns, %d buffers" $mux [llength $pins] \
     [expr {[mean_arrival $pins] * 1e9}] [expr {$target * 1e9}] $added]
 }
 detailed_placement

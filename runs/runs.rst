@@ -314,3 +314,30 @@ tree, clocks are ideal and parasitics are estimated from placement.
      - n/a
      - n/a
      - n/a
+   * - ``clock-01``
+     - 59d172d on clean-06's databases
+     - clock tree measured on the tree stage and the final database, every mode: ``clk`` skew 0.747 and 1.418 ns at slow, clock cells 13.9 of 41.7 mW
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0.065 in 3,046 clock tree cells
+   * - ``clock-02``
+     - working tree after 59d172d on clean-06's placed database
+     - tree stage of 11 trees with the gates at the leaves, global route of ``h`` and ``l``: ``l`` has ``clk`` skew 0.651 ns at slow, 38 balancing cells, clock power estimate 12.6 against 13.3 mW
+     - -0.248 (``l``, global route)
+     - -4.246
+     - -0.057
+     - 0
+     - n/a
+     - n/a
+   * - ``clock-03``
+     - the commit that adds this row, on clean-06's placed database
+     - variant ``l`` through detailed route, ECO, hold, final, seal and fill; sign-off not read
+     - +0.137 (flow)
+     - 0
+     - +0.100 (flow)
+     - 0
+     - n/a
+     - hold buffers 2.47% by the flow's count

@@ -54,7 +54,27 @@ them yet:
   checks passed), and the placement, clock tree, ECO and hold stages on
   `clean-06`'s inputs wrote `clean-06`'s databases again.
 
-The next whole `make signoff` is the candidate run for a release 1.1.
+Since then the clock tree stage builds a new tree, and main no longer
+rebuilds release 1.0's layout (rebuild release 1.0 from commit 463d4b7).
+Gates behind a coarse gate are merged into it (their enables ANDed), each
+gate is copied into the regions of its registers and drives a buffer for
+each leaf cluster, the tree builder takes the gate copies and the ungated
+registers as sinks, and no delay cell balances the tree. Run `clock-01`
+measured release 1.0's tree and run `clock-02` compared eleven trees at
+the tree stage. The chosen one (`l`) has `clk` registers 12 to 16 cells
+from the pad (16 to 25), a mean arrival of 2.50 ns at the slow corner of
+the tree stage (4.15), a skew of 0.651 ns (0.747), 38 balancing buffers
+(419 cells) and a clock power estimate 5% under release 1.0's. Gates at
+the leaves cost clock power, because the registers of one enable are
+scattered: a gate for each leaf cluster gave 71% more. Run `clock-03`
+routed it to the sealed, filled GDS with the flow's setup slack at +0.137 ns
+(+0.028) and hold buffers at 2.47% by the flow's count (4.99%); sign-off has
+not yet read it. These are the figures of runs, not of a release, and the
+aims on the final database are open.
+
+The next steps are `signoff run --only timing` on that layout, then the
+whole `make signoff` at the commit that carries the tree, the candidate run
+for a release 1.1.
 
 | Open item | Figure in `clean-06` | Cause | Stands in |
 |---|---|---|---|
