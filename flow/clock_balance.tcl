@@ -106,6 +106,21 @@ proc lift_subtrees { root cell step prefix } {
   }
   return [list $latest $added]
 }
+# Give the register clock pin nearest a point, as a database pin
+proc nearest_register { pins x y } {
+  set nearest ""
+  foreach pin $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [[$iterm getInst] getLocation] pin_x pin_y
+    set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+    if { $nearest eq "" || $distance < $nearest_distance } {
+      set nearest $iterm
+      set nearest_distance $distance
+    }
+  }
+  return $nearest
+}
+
 # Give the tree net above a register that arrives by a target time
 # The walk goes up from the register's net and skips the nets below a clock
 # gate, which are gated. It gives the first net whose driver arrives at the

@@ -343,16 +343,7 @@ foreach iterm $mux_clocks {
                     [dict get [rise_arrivals [sta_pin $output]] slow]}]
   set target [expr {$clk_mean - $branch - $mux_delay}]
   lassign [$iterm getAvgXY] ok mux_x mux_y
-  set nearest ""
-  foreach pin $clk_pins {
-    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
-    set distance [expr {abs($x - $mux_x) + abs($y - $mux_y)}]
-    if { $nearest eq "" || $distance < $nearest_distance } {
-      set nearest [sta::sta_to_db_pin $pin]
-      set nearest_distance $distance
-    }
-  }
-  set chosen [tree_net_before $nearest $target]
+  set chosen [tree_net_before [nearest_register $clk_pins $mux_x $mux_y] $target]
   $iterm connect $chosen
   puts [format "%s joins %s, branch %.3f ns deep, target %.3f ns" [plain_name [$iterm getInst]] \
     [$chosen getName] [expr {$branch * 1e9}] [expr {$target * 1e9}]]
@@ -379,19 +370,8 @@ dict for {macro pins} $sram_clocks {
   lassign [[lindex $pins 0] getAvgXY] ok pin_x pin_y
 
   # Find the nearest register of the wrapper and the mean arrival of all
-  set nearest ""
-  set wrapper_pins {}
-  foreach pin $registers {
-    if { ![string match $wrapper/* [get_full_name $pin]] } continue
-    set iterm [sta::sta_to_db_pin $pin]
-    lappend wrapper_pins $pin
-    lassign [[$iterm getInst] getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if { $nearest eq "" || $distance < $nearest_distance } {
-      set nearest $iterm
-      set nearest_distance $distance
-    }
-  }
+  set wrapper_pins [lmap pin $registers { expr {[string match $wrapper/* [get_full_name $pin]] ? $pin : [continue]} }]
+  set nearest [nearest_register $wrapper_pins $pin_x $pin_y]
   set reference [mean_arrival $wrapper_pins]
   set target [expr {$reference - $sram_lead - $buffer_delay}]
 

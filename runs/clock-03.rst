@@ -29,6 +29,16 @@ against ``clean-06``'s:
      - 0
      - 0
 
+.. figure:: figures/clock-03.png
+   :width: 400
+
+   Final layout of run ``clock-03`` (``make picture``).
+
+After the record's first commit, the search for the register nearest a
+point, written out for the SRAMs and again for the test muxes, became one
+procedure (``nearest_register``). The tree stage at 10 threads then wrote
+``l``'s database again (5039aedb).
+
 Not done: ``signoff run --only timing`` was not read on this database, nor
 the own clock script, the gate-level simulations or the power at sign-off.
 The aims on the final database are therefore not measured, and the next
