@@ -341,3 +341,12 @@ tree, clocks are ideal and parasitics are estimated from placement.
      - 0
      - n/a
      - hold buffers 2.47% by the flow's count
+   * - ``clock-04``
+     - 06d3f59 on clock-03's final database
+     - signoff run --only timing (8 of 8 checks) and --only equiv, rtl, structure, crossings, gatesim (5 of 5); own clock script: ``clk`` mean 2.557 ns, skew 0.955 and 0.450 ns at slow and fast
+     - +0.132
+     - 0
+     - +0.042 (shift, fast)
+     - n/a
+     - n/a
+     - n/a
