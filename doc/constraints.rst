@@ -14,9 +14,10 @@ Timing budgets.
 No exception is a blanket one. Every ``set_false_path`` removes only the
 hold check, and every one of them, like every ``set_max_delay``, names its
 clocks or its ports. In run ``timing-02`` (the sign-off timing checks with
-these constraint sets on the final database of run ``clean-06``) the sign-off
-exceptions check counted 21, found none without a reason and none that
-matches no path, and reported no blanket exception. Release 1.0 (run
+these constraint sets on the final database of run ``clean-06``) and in
+run ``clean-07`` (release 1.1) the sign-off exceptions check counted 21,
+found none without a reason and none that matches no path, and reported no
+blanket exception. Release 1.0 (run
 ``clean-06``) has 26: four more on the functional pins in ``shift``, which
 these sets time as I/O delays instead, and a hold false path to
 ``scan_out``, whose hold these sets check.
@@ -52,7 +53,13 @@ The ``shift`` mode has no ``adc_clk`` or ``spi_sck``, because the test clock
 muxes replace both by ``clk``. No mode has clock groups. Every clock has
 0.25 ns of setup and 0.05 ns of hold uncertainty, and the clocks are
 propagated once the tree is built. Cell and net delays are derated by 5%
-early and late. Every input is driven by ``sg13g2_buf_4`` and every output
+early and late. The clock gates (``sg13g2_slgcp_1``) are timed by their
+Liberty setup and hold checks from the enable to the clock in every mode,
+with no exception: this holds for the gate copies at the leaves and for
+the merged gates, whose enable is the AND of two RTL enables
+(*Caracara-CSR specification*, section Clock tree). In run ``clean-07``
+the worst setup path of ``shift`` ends on a gate copy's enable (14.949 ns
+at the slow corner). Every input is driven by ``sg13g2_buf_4`` and every output
 loads 10 pF.
 
 Case analysis
@@ -269,7 +276,7 @@ data pin, and leaves out the clock latency of both ends.
      - ``scan_in`` is read only while ``scan_en`` is 1, which these modes
        hold at 0.
      - The sign-off equivalence check, which proves the next state of every
-       register (7,825 of 7,825 in run ``clean-06``) equal to the
+       register (7,825 of 7,825 in run ``clean-07``) equal to the
        synthesised netlist's with ``scan_en`` and ``test_mode`` at 0, so
        ``scan_in`` reaches no register
    * - F16
@@ -306,13 +313,16 @@ names them as the ones that it cannot prove itself. The *Output hold check*
 watches ``irq``, ``fe_band`` and ``fe_atten`` at the pads and raises an
 error when any of them holds a value for less than three ``clk`` cycles,
 counting a chip reset as a long hold of the reset value. It runs in every
-bench run. In run ``clean-06`` the bench passed all 10 runs on the RTL and
-the gate-level simulation passed 20 of 20 runs on the synthesised and final
-netlists. The specification gives each value at least four cycles
+bench run. In run ``clean-07`` the bench passed all 11 runs on the RTL and
+the gate-level simulation passed all 11 on each of the synthesised and
+final netlists, from three random starts and from all ones (22 of 22
+items). The specification gives each value at least four cycles
 (*Caracara-CSR specification*, section Front-end changes between strips),
 and the check asks for the three that the path needs. In run ``clean-06``
-the worst output setup slack in ``func`` was 1.195 ns at ``fe_band[1]`` at the
-slow corner.
+(release 1.0) the worst output setup slack in ``func`` was 1.195 ns at
+``fe_band[1]`` at the slow corner; run ``clean-07`` reports the worst of all
+outputs, 2.595 ns at ``bist_done``, and its figure for ``fe_band`` was not
+read.
 
 Check of the BIST pins
 ----------------------
@@ -337,9 +347,8 @@ Two cycles are enough because a value may reach the pad as late as one period
 after its edge and, with no hold check, the next value as early as its own
 edge, so the pad shows every value for at least one whole period. A chip
 reset counts as a long hold, as in the *Output hold check*. With the check in
-place the bench passed all 10 runs on the RTL, and in run ``clean-06`` the
-gate-level simulation passed all 20 runs on the synthesised and final
-netlists with the same check.
+place, in run ``clean-07``, the bench passed all 11 runs on the RTL and the
+gate-level simulation all 22 items on the synthesised and final netlists.
 
 Open items
 ----------
@@ -350,8 +359,11 @@ stands, but its reason rests on the board, which must not use ``scan_out``
 while ``scan_en`` is 0 (*Caracara-CSR integration notes*, section Timing at
 the pins). That is a rule for the board, not a property of the chip, so no
 bench or proof of the chip can show it. Timed as an ordinary output at one
-core period, ``scan_out`` would miss: its data path alone took 5.65 ns at the
-slow corner in run ``timing-01``, and the clock tree adds 4.27 ns. Gating
+core period, ``scan_out`` would leave the board almost nothing: its data path
+alone took 5.65 ns at the slow corner in run ``timing-01`` (release 1.0's
+layout), the clock tree adds 2.56 ns in release 1.1 (run ``clean-07``;
+4.27 ns in release 1.0), and with 0.25 ns of uncertainty about 0.01 ns of
+the 8.474 ns period is left. Gating
 ``scan_out`` with ``scan_en`` at the end of each chain would make the pins
 constant in these modes and remove F17, at the cost of a new layout.
 

@@ -52,6 +52,35 @@ Timing at the pins
      - follows the last register of its chain and is not timed against
        ``clk`` in normal operation, so leave it unused then
 
+The pin timing above already allows for the clock trees inside the chip.
+For reference, the mean delay from each clock pin to its registers, as
+sign-off reads it on the final database of run ``clean-07`` (release 1.1),
+in ``func``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Slow (1.08 V, 125 C)
+     - Typical (1.2 V, 25 C)
+     - Fast (1.32 V, -40 C)
+   * - ``clk``
+     - 2.557 ns
+     - 1.615 ns
+     - 1.074 ns
+   * - ``adc_clk``
+     - 1.974 ns
+     - 1.210 ns
+     - 0.766 ns
+   * - ``spi_sck``
+     - 1.500 ns
+     - 0.937 ns
+     - 0.603 ns
+
+The ``clk`` registers spread over 0.955 ns at the slow corner and 0.450 ns
+at the fast one around that mean. Release 1.0 (run ``clean-06``) had
+4.269, 2.668 and 1.770 ns for ``clk``.
+
 BIST and scan protocol
 ----------------------
 
@@ -103,7 +132,7 @@ Data for 1 is the inverse in each case. A macro with fewer rows (``u_fft0``,
 depth. The test takes 2 x 10 x 512 = 10,240 operations, plus two idle cycles
 after the BIST enable rises, the compare pipeline, an idle cycle on each side
 of the enable's fall and the crossing of the SPI request. In run
-``clean-06`` the gate-level simulation of the final netlist measured
+``clean-07`` the gate-level simulation of the final netlist measured
 10,248 ``clk`` cycles from the end of the start frame to the rise of
 ``bist_done`` (86.8 us at 118 MHz), the same as the RTL and the synthesised
 netlist.
@@ -147,7 +176,8 @@ Scan test
 Four scan chains run from ``scan_in[3:0]`` to ``scan_out[3:0]``, and every
 register of the three clock domains is on one of them. The chains are
 stitched after placement, so their lengths and order belong to one netlist.
-The final netlist of run ``clean-06`` has these chains:
+The final netlist of run ``clean-07`` has these chains, the same as
+release 1.0's:
 
 .. list-table::
    :header-rows: 1
@@ -173,7 +203,7 @@ The final netlist of run ``clean-06`` has these chains:
      - 1,957
      - 0
 
-The 7,825 flops are every register of that netlist. In run ``clean-06`` the
+The 7,825 flops are every register of that netlist. In run ``clean-07`` the
 scan shift check shifted 2,257 cycles at 25 MHz through the final netlist,
 and every bit came out as it was shifted in, after as many cycles as its
 chain has flops. A lockup latch adds no shift cycle.
@@ -214,14 +244,15 @@ chain has flops. A lockup latch adds no shift cycle.
 
 The ``shift`` constraints time the shift and the capture paths together at
 25 MHz with every register on ``clk``, and every pin against the windows
-above. In run ``clean-06`` the worst setup slack in this mode was 16.630 ns
-at the slow corner, and hold met at every corner, the worst by 0.057 ns at
-the fast corner, from ``scan_en`` into a detector register. Run
-``timing-01`` read the same worst slacks with the functional pins timed as
-above; their own worst were 5.77 ns of hold from the inputs and 3.32 ns at
-the outputs. Release 1.0 (run ``clean-06``) leaves the functional pins
-untimed in this mode, bounded by exceptions only. The scan shift check
-tests shifting only, and no capture pattern has been simulated.
+above. In run ``clean-07`` (release 1.1) the worst setup slack in this mode
+was 14.949 ns at the slow corner, from ``rst_n`` to the enable of a clock
+gate, and hold met at every corner, the worst by 0.042 ns at the fast
+corner, from ``scan_en`` into a tracker register. Run ``timing-01`` read the
+functional pins on release 1.0's layout; their own worst were 5.77 ns of
+hold from the inputs and 3.32 ns at the outputs. Release 1.0 (run
+``clean-06``) leaves the functional pins untimed in this mode, bounded by
+exceptions only. The scan shift check tests shifting only, and no capture
+pattern has been simulated.
 
 A lockup latch (``sg13g2_dllrq_1``, named ``scan_lockup_<chain>_<n>``) is
 placed wherever a chain passes from one test clock branch to another. A

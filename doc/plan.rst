@@ -45,6 +45,81 @@ whose capture is qualified by a synchronised toggle. The core clock runs at
 exactly twice the ADC rate, so every per-sample datapath is shared over two
 cycles, in-phase (I) first and quadrature (Q) second.
 
+Clock tree
+~~~~~~~~~~
+
+Each clock has one tree from its pad, with the clock gates at its leaves.
+The RTL's gates (``clock_gate``, ``sg13g2_slgcp_1``) stay as they are; the
+flow's tree stage changes only the layout:
+
+* A gate that sits behind another gate takes the ungated clock, and its
+  enable is ANDed with the outer gate's (an ``sg13g2_and2_1`` named
+  ``<gate>_enable``). Both gates take ``scan_en`` as their test enable, so
+  the gated clock is the same; the stage stops if the test enables differ
+  or a gate sits behind two others. No register is then behind more than
+  one gate.
+* Each gate is copied into the regions of its registers (up to 40 within
+  200 um, a copy named ``<gate>_leafN``), and each copy drives one
+  ``sg13g2_buf_4`` for each leaf cluster of up to 8 registers within
+  100 um.
+* The tree builder takes the gate copies' clock pins and the ungated
+  registers as the sinks of one tree from each root: ``clk`` from an
+  ``sg13g2_buf_16`` at its pad, ``adc_clk`` and ``spi_sck`` from their test
+  clock muxes. Leaf clusters hold 8 sinks at most, within 100 um, for the
+  Liberty fanout limit of 8.
+* The tree is balanced with ``sg13g2_buf_4`` only: the early subtree at the
+  first branching below each root gets buffers at its input until every
+  subtree's mean arrival lies within 0.06 ns of the latest one's, and leaf
+  buffers more than 0.2 ns ahead of the mean of ``clk`` get one buffer for
+  each 0.12 ns beyond 0.08 ns. No delay cell is used.
+* Each SRAM's clock pins join the tree 0.45 ns and one buffer ahead of the
+  nearest register of its wrapper, for the read and the macro inputs' hold
+  (see Timing budgets). Each test clock mux joins the ``clk`` tree net near
+  it that arrives ahead of the mean of the ``clk`` registers by the depth
+  of the mux's own branch and 0.15 ns for the mux, so that in ``shift`` its
+  registers arrive with the rest.
+
+Run ``clean-07`` (release 1.1) gives, by the own clock script on the final
+database in ``func``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Registers
+     - Mean arrival (ns)
+     - Earliest to latest (ns)
+     - Cells from the pad
+   * - ``clk``
+     - slow
+     - 7,593
+     - 2.557
+     - 2.137 to 3.091
+     - 12 to 16
+   * - ``clk``
+     - fast
+     - 7,593
+     - 1.074
+     - 0.905 to 1.355
+     - 12 to 16
+   * - ``adc_clk``
+     - slow
+     - 141
+     - 1.970
+     - 1.845 to 2.282
+     - 7 to 10
+   * - ``spi_sck``
+     - slow
+     - 93
+     - 1.493
+     - 1.447 to 1.657
+     - 6 to 7
+
+Release 1.0 balanced each gate's registers on their own and lifted the
+early groups with 419 buffers and delay cells; its ``clk`` arrived at a mean
+of 4.269 ns with a spread of 1.418 ns (run ``clean-06``).
+
 Modes
 -----
 
@@ -486,7 +561,7 @@ stitched by placement and shifted at 25 MHz. Lockup latches join segments of
 different clock domains, and no chain ends on a synchroniser's first stage.
 Clock gates are ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, whose
 test enable is ``scan_en``. In the RTL the scan ports exist and ``scan_out`` is
-tied low. The final netlist of run clean-05 has chains of 1,956 and 1,957
+tied low. The final netlist of run clean-07 has chains of 1,956 and 1,957
 flops, 7,825 scan flops in all.
 
 Size
@@ -627,12 +702,17 @@ Metal5 stripes across each macro's Metal4 supply pins (``VDD!``,
 ``VDDARRAY!``, ``VSS!``). Signals route on Metal2 to Metal5, and the clock
 tree on Metal4 and Metal5, whose resistance per um is a quarter to a half of
 Metal2's and Metal3's, so that the tree's long nets across the macro rows
-keep the delay that the tree was balanced for. TopMetal2 lines
+keep the delay that the tree was balanced for. Routing still made some of
+those nets slower than the placement estimate: in release 1.1 an upper
+tree net with leaf clusters on both sides of a macro row had 0.14 pF by the
+estimate and 0.44 pF routed, which sets the latest ``clk`` registers (run
+``clock-04``). TopMetal2 lines
 wider than 5 um that run side by side for over 50 um stay 5 um apart, rings
 included. Supply enters only at the pads. The static drop is at most 3% per
 rail, and DC current density stays within the technology LEF's limits. Run
-clean-06 gives 41.72 mW on the power workload and a static drop of 0.383% on
-VDD and 0.307% on VSS at that power. Both are estimates, because the power is
+clean-07 (release 1.1) gives 40.81 mW on the power workload, 13.14 mW of it
+in the clock tree, and a static drop of 0.365% on VDD and 0.316% on VSS at
+that power (release 1.0, run clean-06: 41.72 mW, 0.383% and 0.307%). Both are estimates, because the power is
 taken at the typical corner and the macros' share of it comes from their
 typical Liberty view.
 
@@ -670,15 +750,18 @@ is 5% early and late at the slow and fast corners. An SRAM read takes up to
 wrapper register's setup, clock skew and the 0.4 ns margin that every
 functional path into and out of a macro keeps. The macro inputs need up to
 1.05 ns of hold at the slow corner and 0.41 ns at the fast one, which makes them
-the largest hold consumer. The clock tree clocks the macros a few hundred
-picoseconds ahead of their neighbouring registers, which helps both that hold
-and the read. Hold buffers stay under 8% of the cell area.
+the largest hold consumer. The tree stage hangs each macro's clock pins at
+least 0.45 ns ahead of the nearest register of its wrapper, by its own
+estimate (see Clock tree), which helps both that hold and the read. On the
+final database of run clean-07 each macro's clock pins lead the mean of its
+wrapper registers by 0.47 to 0.74 ns at the slow corner (the flow's clock
+report). Hold buffers stay under 8% of the cell area.
 
 Every macro timing figure is an estimate from the macros' Liberty views,
 slow (1.08 V, 125 C) and fast (1.32 V, -55 C). The kit has no fast macro view
 at -40 C, so the flow times the macros with the -55 C view at the fast corner.
 
-.. list-table:: Run clean-06
+.. list-table:: Run clean-07
    :header-rows: 1
 
    * - Figure
@@ -686,8 +769,8 @@ at -40 C, so the flow times the macros with the -55 C view at the fast corner.
      - Result
    * - setup slack into and out of the macros, func, slow corner
      - at least 0.4 ns
-     - 0.831 ns at ``u_samples0`` A_DOUT[28], an estimate from the macros'
-       slow Liberty view
+     - 0.822 ns at ``u_samples0`` A_DOUT[29], an estimate from the macros'
+       slow Liberty view (0.831 ns in release 1.0)
    * - hold buffers
      - under 8% of the cell area
-     - 3.87%
+     - 1.87% (3.87% in release 1.0)

@@ -211,17 +211,18 @@ run by its own script.
 Results
 -------
 
-.. list-table:: Run clean-06
+.. list-table:: Run clean-07
    :header-rows: 1
 
    * - Check
      - Result
      - Limit
    * - bench on the RTL
-     - 10 of 10 runs pass
+     - 11 of 11 runs pass
      - every run
    * - gate-level simulation, synthesised and final netlists
-     - 20 of 20 runs pass
+     - 22 of 22 items pass (each run on each netlist from three random
+       starts and from all ones)
      - every run
    * - line coverage
      - 99.6% (2,042 of 2,050)
@@ -230,17 +231,17 @@ Results
      - 98.3% (1,000 of 1,017)
      - 90%
    * - mutants, general draw
-     - 26 of 30 (87%)
+     - 27 of 30 (90%)
      - 85%
    * - mutants, control logic
      - 16 of 20 (80%)
      - 70%
 
-Release 1.0 has the ten runs above without ``bist_pattern``. With that run,
-at commit 278eab9, run ``bench-02`` passed 11 of 11 runs on the RTL and 22 of
-22 on ``clean-06``'s synthesised and final netlists, with the same coverage,
-and the mutant check caught 27 of 30 in the general draw (90%) and 16 of 20
-in control logic. No whole run has been made at that commit.
+Release 1.1 (run ``clean-07``) is the first whole run with the run
+``bist_pattern``. Release 1.0 (run ``clean-06``) has ten runs without it:
+10 of 10 on the RTL, 20 of 20 on the netlists and 26 of 30 mutants in the
+general draw. Run ``bench-02`` had given the clean-07 figures for the RTL
+checks at commit 278eab9, and 22 of 22 on ``clean-06``'s netlists.
 
 Coverage
 --------

@@ -1,5 +1,5 @@
 Run clock-04: sign-off timing, logic checks and the clock script on clock-03's layout
-====================================================================================
+=====================================================================================
 
 This run reads the final database and GDS of run ``clock-03`` (the tree of
 ``flow/cts.tcl`` at commit 06d3f59, routed from ``clean-06``'s placed
@@ -194,13 +194,42 @@ The earliest ``clk`` register (``gen_lane[3].u_lane/integrate_i``,
 latest (``u_tracks/dout[41]``, 3.091 ns) is an ungated register below the
 three lift buffers, ten tree buffers and ``clkbuf_leaf_289_clk_core_regs``,
 which alone takes 0.457 ns; ``clkbuf_3_0_0_clk_core_regs`` takes 0.360 ns
-on the way. From the tree stage to the final database the spread of ``clk``
-at the slow corner grew from 0.651 to 0.955 ns (the tree stage's figure is
-the flow's placement estimate); where the growth comes from was not traced
-buffer by buffer.
+on the way.
 
-The tree's cells are those of the tree stage: 2,821 cells with the pads
-(54,011 um2), of which 54 balancing buffers (38 ``buf_4`` lifts and 16
+Where the spread grew
+---------------------
+
+From the tree stage to the final database the spread of ``clk`` at the
+slow corner grew from 0.651 to 0.955 ns (the tree stage's figure is the
+flow's placement estimate). A second session dumped the slow-corner arrival
+at every tree driver and ``clk`` register clock pin on both databases
+(tree stage with ``estimate_parasitics -placement``, final database with
+the flow's extraction, ``constraints/func.sdc`` in both). Over the 2,821
+tree cells the delay of a stage grew by 7 ps on average, but 16 stages
+grew by 0.20 to 0.40 ns and 34 by more than 0.15 ns, all of them leaf
+buffers of the ungated register tree or of the gate tree. The 100 latest
+registers hang on 16 leaf buffers. Their parents are
+upper tree nets that cross a macro row:
+
+* ``clkbuf_6_35_0_clk_core_regs`` at (1590, 994) um drives two leaf
+  buffers at y = 1010 um and two at y = 505 um, across the rows of
+  ``u_accum1`` and ``u_history1`` (y = 563 to 951 um). Its net has
+  0.14 pF by the placement estimate and 0.44 pF routed; the slew at its
+  leaves went from 0.13 to 0.32 ns, and ``clkbuf_leaf_245_clk_core_regs``
+  from 0.24 to 0.62 ns.
+* ``clkbuf_6_2_0_clk_core_regs`` at (781, 994) um drives five leaf
+  buffers at y = 503 to 518 um, across the rows of ``u_accum0`` and
+  ``u_history0``; ``clkbuf_leaf_289_clk_core_regs`` below it went from
+  0.25 to 0.46 ns.
+
+So the tree builder's clusters straddle macro rows, and the estimate that
+the tree was balanced against takes those nets as straight lines over the
+macros. Release 1.0's latest branch had the same cause (run ``clock-01``).
+A tree that keeps each subtree inside one band between macro rows, or a
+balance step on global-route parasitics, is not tried here.
+
+The tree's cells are those of the tree stage: 2,821 cells without the
+three clock pads (54,011 um2), of which 54 balancing buffers (38 ``buf_4`` lifts and 16
 ``buf_8`` slew splits), no delay cell, 671 clock gates (99 coarse, 572
 fine, copies included) and 1,420 leaf buffers below them.
 

@@ -350,3 +350,12 @@ tree, clocks are ideal and parasitics are estimated from placement.
      - n/a
      - n/a
      - n/a
+   * - ``clean-07``
+     - 06d3f59, the release 1.1 run
+     - whole ``make signoff`` from a clean clone: SIGNOFF OPEN (27 passed, ``routing`` on its ``tool:`` row), CHECKS PASS, VIEWS PASS 19 of 19; ``clk`` mean 2.557 ns, clock power 13.14 of 40.81 mW; 4 h 07 min
+     - +0.132
+     - 0
+     - +0.042 (shift, fast)
+     - 0
+     - 0
+     - 1.105; hold buffers 1.87% by the own check

@@ -9,116 +9,115 @@ propagation modes per link with their band edges and maximum usable frequency.
 Configuration and readout go over SPI. The chip is one flat level with nine
 SRAM macros and a 64-pad ring.
 
-<img src="runs/figures/clean-06.png" alt="Final layout of run clean-06" width="360">
+<img src="runs/figures/clean-07.png" alt="Final layout of run clean-07" width="360">
 
-The picture is the final layout of run `clean-06` (see runs/), with the
+The picture is the final layout of run `clean-07` (see runs/), with the
 TopMetal straps hidden: macro rows in the bands of the plan, flush with the
 west and east core edges, seal ring and fill.
 
 ## Status
 
-The design is **not signed off**. Release 1.0 is commit 463d4b7, released
+The design is **not signed off**. Release 1.1 is commit 06d3f59, released
 as not signed off, with one open item whose reason is the sign-off
-command's, not the design's.
+command's, not the design's. Release 1.0 is commit 463d4b7.
 
-The status, the targets and the exit criteria come from run `clean-06`:
+The status, the targets and the exit criteria come from run `clean-07`:
 `make signoff NUM_CORES=10 SIGNOFF_JOBS=10` from a clean clone of commit
-463d4b7 with an empty HOME and an empty build folder, every stage from synthesis to the
-sealed and filled GDS, the whole `signoff run` with `--record`
-(runs/signoff.csv), the own checks, the reports and the views. It ended
-**SIGNOFF OPEN** with 28 checks passed and `routing` open on its `tool:`
-row alone. Every slack, electrical, DRC and LVS item passed, every own
-check passed and all 19 views read back.
+06d3f59 with an empty HOME and an empty build folder, every stage from
+synthesis to the sealed and filled GDS, the whole `signoff run` with
+`--record` (runs/signoff.csv), the reports and the views beside it, and
+the own checks. It ended **SIGNOFF OPEN** with 27 checks passed and `routing` open on its `tool:`
+row alone (`lock` had no locked copies beside the clone to compare and was
+not applicable; `signoff lock` passes at the commit). Every slack,
+electrical, DRC and LVS item passed, every own check passed and all 19
+views read back.
 
-Five changes landed after release 1.0, and no whole run has been made at
-them yet:
+Release 1.1 builds a new clock tree; the RTL, outline, macro placement,
+pads and targets are release 1.0's. Gates behind a coarse gate are merged
+into it (their enables ANDed, the same `scan_en` checked), each gate is
+copied into the regions of its registers and drives a buffer for each leaf
+cluster, the tree builder takes the gate copies and the ungated registers
+as the sinks of one tree, and buffers alone balance it, with no delay cell
+(*Caracara-CSR specification*, section Clock tree). Runs `clock-01` to
+`clock-04` measured release 1.0's tree, compared eleven trees, routed the
+chosen one and read it at sign-off. Release 1.1 also carries the changes
+made on main after release 1.0: the functional pins timed in `shift`
+(652aa9c), the hold check of `scan_out` kept (7197207), CI through scan
+stitching only (871e53d), the reports and views beside the sign-off run
+(5c8adfd) and the bench run `bist_pattern` (278eab9).
 
-* commit 652aa9c times the functional pins in `shift` against the tester's
-  window in place of four exceptions (H1 to H4). Run `timing-01` read the
-  sign-off timing checks with it on `clean-06`'s final database, and all of
-  them passed; the flow stages that read the shift constraints wrote
-  `clean-06`'s databases and lists again;
-* commit 871e53d runs CI through global placement and scan stitching only
-  (run `ci-02`, 1,043 s and 821 s). The placement stage that it splits
-  still writes `clean-06`'s placed database, checksum for checksum;
-* commit 5c8adfd runs the flow's reports and the views beside the sign-off
-  run in `make signoff`; the new target alone built and read back all 19
-  views from a copy of `clean-06`'s flow folder (run `views-02`);
-* commit 278eab9 adds the bench run `bist_pattern`, which catches one more
-  mutant: run `bench-02` passed the bench, coverage and mutant checks on
-  the RTL (27 of 30 in the general draw) and the gate-level simulation on
-  `clean-06`'s netlists (22 of 22);
-* commit 7197207 keeps the hold check of `scan_out` in normal operation in
-  place of a hold false path (F18). Run `timing-02` read the sign-off
-  timing checks with it on `clean-06`'s final database (21 exceptions, all
-  checks passed), and the placement, clock tree, ECO and hold stages on
-  `clean-06`'s inputs wrote `clean-06`'s databases again.
+| Figure | Release 1.0 (`clean-06`) | Release 1.1 (`clean-07`) |
+|---|---|---|
+| `clk` arrival, slow, `func`: earliest / mean / latest, skew (own script) | 3.942 / 4.269 / 5.360 ns, 1.418 ns | 2.137 / 2.557 / 3.091 ns, 0.955 ns |
+| `clk` arrival, fast, `func`: earliest / mean / latest, skew (own script) | 1.623 / 1.770 / 2.325 ns, 0.702 ns | 0.905 / 1.074 / 1.355 ns, 0.450 ns |
+| `clk` in `shift`, slow: mean, skew (own script) | 4.266 ns, 1.724 ns | 2.560 ns, 0.955 ns |
+| `adc_clk`, slow / fast: mean, skew (own script) | 1.750 ns, 0.400 ns / 0.691 ns, 0.163 ns | 1.970 ns, 0.436 ns / 0.764 ns, 0.181 ns |
+| `spi_sck`, slow / fast: mean, skew (own script) | 1.397 ns, 0.197 ns / 0.568 ns, 0.088 ns | 1.493 ns, 0.209 ns / 0.600 ns, 0.070 ns |
+| `clk` cells from the pad | 16 to 25 | 12 to 16 |
+| Sign-off `clock_skew_ns`, `port_skew_ns`, `clock_slew_ps` | 1.724 ns, 1.093 ns, 110 ps | 1.030 ns, 0.531 ns, 94 ps |
+| Tree cells without the pads (own script), balancing cells | 3,046 (65,066 um2); 419 balancing cells (64 `dlygate4sd3`) and 92 slew and split buffers | 2,821 (54,011 um2); 38 `buf_4` lifts and 16 `buf_8` slew splits, no delay cell |
+| Power: total, clock, sequential, combinational, macro, pad (mW) | 41.72, 13.91, 16.82, 6.51, 3.11, 1.36 | 40.81, 13.14, 16.81, 6.39, 3.11, 1.36 |
+| Power: internal, switching, leakage (mW) | 28.63, 13.07, 0.019 | 27.30, 13.49, 0.017 |
+| Setup, slow, `func` | +0.034 ns | +0.132 ns |
+| Hold, worst of every mode and corner | +0.057 ns (shift, fast) | +0.042 ns (shift, fast) |
+| Hold buffers (own check) | 3.87% | 1.87% |
+| Cell area (sign-off) | 1.1436 mm2 | 1.1050 mm2 |
+| Static IR drop, VDD / VSS | 0.383% / 0.307% | 0.365% / 0.316% |
+| `make signoff` wall time, 10 threads | 5 h 34 min | 4 h 07 min |
 
-Since then the clock tree stage builds a new tree, and main no longer
-rebuilds release 1.0's layout (rebuild release 1.0 from commit 463d4b7).
-Gates behind a coarse gate are merged into it (their enables ANDed), each
-gate is copied into the regions of its registers and drives a buffer for
-each leaf cluster, the tree builder takes the gate copies and the ungated
-registers as sinks, and no delay cell balances the tree. Run `clock-01`
-measured release 1.0's tree and run `clock-02` compared eleven trees at
-the tree stage. The chosen one (`l`) has `clk` registers 12 to 16 cells
-from the pad (16 to 25), a mean arrival of 2.50 ns at the slow corner of
-the tree stage (4.15), a skew of 0.651 ns (0.747), 38 balancing buffers
-(419 cells) and a clock power estimate 5% under release 1.0's. Gates at
-the leaves cost clock power, because the registers of one enable are
-scattered: a gate for each leaf cluster gave 71% more. Run `clock-03`
-routed it to the sealed, filled GDS with the flow's setup slack at +0.137 ns
-(+0.028) and hold buffers at 2.47% by the flow's count (4.99%); sign-off has
-not yet read it. These are the figures of runs, not of a release, and the
-aims on the final database are open.
+The own script is `scripts/clock_paths.tcl` on the final database with the
+flow's extraction (release 1.0's figures from run `clock-01`, release 1.1's
+from run `clock-04` on the same database as `clean-07`'s, checksum for
+checksum).
 
-The next steps are `signoff run --only timing` on that layout, then the
-whole `make signoff` at the commit that carries the tree, the candidate run
-for a release 1.1.
+Aims of the new tree, on the final database:
 
-| Open item | Figure in `clean-06` | Cause | Stands in |
+| Aim | Release 1.0 | Release 1.1 | State |
 |---|---|---|---|
-| `routing:top_layer` (`tool:` row) | 40 nets above Metal5, each a signal port on its TopMetal2 bond pad | the item counts port pins, and the ports of a pad-ring chip are its bond pads | the own check `top_layer`: 72,370 routed signal nets, none with a wire or via above Metal5 |
+| `clk` mean insertion, slow, `func`, at most 3.2 ns | 4.269 ns | 2.557 ns | met |
+| `clk` skew, slow and fast, at most 0.5 and 0.25 ns | 1.418 and 0.702 ns | 0.955 and 0.450 ns | missed: the eleven trees of run `clock-02` (gate copies per leaf cluster, per region, as one tree or as subtrees, with and without lifts) had 0.651 to 0.897 ns at the slow corner of the tree stage, and routing added 0.3 ns to the chosen one. Upper tree nets whose leaf clusters straddle a macro row (one with 0.14 pF by the placement estimate, 0.44 pF routed) slow their leaf buffers by 0.2 to 0.4 ns, and the latest registers hang there (run `clock-04`). Release 1.0's latest branch had the same cause |
+| no `dlygate` in the tree, fewer than half the balancing buffers | 64 `dlygate`, 419 cells | none, 38 lifts (54 with the slew splits) | met |
+| `clock_power_mw` at least 20% lower, `power_mw` lower | 13.91 of 41.72 mW | 13.14 of 40.81 mW (-5.6%, total -2.2%) | missed after three attempts (runs `clock-02`): the registers of one enable are scattered, about three to a 60 um cluster, so gates at the leaves put the buffers that sat below the coarse gates above them. A gate for each leaf cluster gave 71% more clock power, regions with leaf buffers 1% to 26% more, larger regions and a longer trunk 5% to 13.5% less (the last not routed) |
+| setup higher, worst path not split between a gated and an ungated branch near the root | +0.034 ns, split at the root | +0.132 ns | higher; the worst path is gated at both ends and parts at the third tree buffer, but the next one (+0.134 ns) still parts at the root buffer between the gate tree and the ungated register tree |
+| hold buffers (own check) not above release 1.0's | 3.87% | 1.87% | met |
 
-| Class | `clean-05` | `clean-06` | Fix |
+| Open item | Figure in `clean-07` | Cause | Stands in |
 |---|---|---|---|
-| Setup, slow corner | -0.026 ns | +0.034 ns | the first ECO's hold repair keeps 0.1 ns of setup |
-| Hold, every mode and corner | -0.259 ns (shift, slow) | +0.057 ns (shift, fast) | changed nets estimated again after each legalisation, hold repaired in passes |
-| Capacitance | 321 fF, 1 pin | met | nets buffered from 0.9 (ECO) and 0.8 (hold stage) of their limits |
+| `routing:top_layer` (`tool:` row) | 40 nets above Metal5, each a signal port on its TopMetal2 bond pad | the item counts port pins, and the ports of a pad-ring chip are its bond pads | the own check `top_layer`: 70,591 routed signal nets, none with a wire or via above Metal5 |
 
-## Targets and results of `clean-06`
+## Targets and results of `clean-07`
 
-Every figure in this table comes from run `clean-06` at commit 463d4b7, from
+Every figure in this table comes from run `clean-07` at commit 06d3f59, from
 the check named in the last column.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup, slow corner, func and bist | no negative slack | +0.034 ns | `slack` |
-| Hold, every mode and corner | no negative slack | +0.057 ns worst (shift, fast); func +0.115, +0.093, +0.064 ns at slow, typical, fast | `slack` |
+| Setup, slow corner, func and bist | no negative slack | +0.132 ns | `slack` |
+| Hold, every mode and corner | no negative slack | +0.042 ns worst (shift, fast); func +0.212, +0.131, +0.072 ns at slow, typical, fast | `slack` |
 | Recovery and removal | no negative slack | met | `slack` |
 | Slew, capacitance, fanout | Liberty's limits | met, 0 pins over | `electrical` |
-| Clock-pin slew at typical | 150 ps | 110 ps | `clocks` |
+| Clock-pin slew at typical | 150 ps | 94 ps | `clocks` |
 | Port skew and budgets, every mode | the specification's | met | `clocks`, `constrained` |
 | Global-route overflow | 0 | 0 | flow, global route |
 | Router and antenna violations | 0 | 0 and 0 | `routing`, `antenna` |
 | DRC | no violation | 0 (863 rules and density) | `drc` |
 | LVS | clean | 24 of 24 items pass | `lvs` |
-| Equivalence, final to synthesized netlist | proved | passes (7,825 of 7,825 registers) | `equiv` |
-| Final netlist against the RTL | proved | passes (7 of 7); 7,812 of 7,826 register next states proved, the other 14 rest on 64 random runs of 20,000 cycles with no difference | `rtl` |
-| Clock-domain crossings | every crossing named | 15 of 15 | `crossings` |
-| Bench on the synthesized and final netlists | passes | 20 of 20 runs, with the BIST output check | `gatesim` |
-| Power on the workload | reported | 41.7 mW | `power` |
-| Static IR drop | at most 3% per rail | 0.38% (VDD), 0.31% (VSS) | `ir` |
-| DC current density | technology LEF limits | worst 43.5% of the limit | `make current_density` |
-| SRAM-path setup slack | at least 0.4 ns | 0.831 ns at `u_samples0` A_DOUT[28] | `make sram_slack` |
-| Hold buffers | under 8% of cell area | 3.87% | `make hold_buffers` |
+| Equivalence, final to synthesized netlist | proved | passes: next state, clock and edge, reset and set of 7,825 of 7,825 registers, with the merged and copied clock gates | `equiv` |
+| Final netlist against the RTL | proved | passes (7 of 7); 7,814 of 7,826 register next states proved, the other 12 rest on 64 random runs of 20,000 cycles with no difference | `rtl` |
+| Clock-domain crossings | every crossing named | 14 of 14 items | `crossings` |
+| Bench on the synthesized and final netlists | passes | 22 of 22 items (11 bench runs on each netlist, from three random starts and all ones), with the BIST output check | `gatesim` |
+| Power on the workload | reported | 40.8 mW | `power` |
+| Static IR drop | at most 3% per rail | 0.36% (VDD), 0.32% (VSS) | `ir` |
+| DC current density | technology LEF limits | worst 35.2% of the limit | `make current_density` |
+| SRAM-path setup slack | at least 0.4 ns | 0.822 ns at `u_samples0` A_DOUT[29] | `make sram_slack` |
+| Hold buffers | under 8% of cell area | 1.87% | `make hold_buffers` |
 | Utilisation | 56% in a square core | 55.56%, core 1,877.28 x 1,878.66 um, die 2,640 um | `make utilisation` |
 | Scan shift | every chain shifts | 4 chains of 1,956 to 1,957 flops, every bit out as shifted in | `make scan_shift` |
 | Throughput | at most 2.0 cycles per sample, no drops | 2.0, 0 dropped | `bench` |
 | FFT, nine passes | under 2,600 cycles | 2,360 | `bench` |
 | BIST, nine macros | under 20,000 cycles | 10,248 | `bench` |
 | Coverage | 90% of lines and branches | 99.6% of lines, 98.3% of branches | `coverage` |
-| Mutants caught | 85% of 30, 70% of 20 in control logic | 26 of 30 (87%), 16 of 20 in control logic (80%) | `mutants` |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | 27 of 30 (90%), 16 of 20 in control logic (80%) | `mutants` |
 
 The outline is fixed at RTL freeze: core 1,877.28 x 1,878.66 um, die
 2,640 um square (6,969,600 um2, a locked goal). The floorplan takes it from
@@ -128,30 +127,38 @@ the flow's settings.
 
 | Criterion | Result | Run |
 |---|---|---|
-| Functional, scan shift and BIST modes close at both corners with the margins | met at sign-off in every mode and corner (setup +0.034 ns, hold +0.057 ns) | `clean-06` |
-| Netlist simulation shows BIST passing on all nine macros in under 20,000 cycles | passes, 10,248 cycles, on the synthesized and final netlists | `clean-06` gatesim |
-| The two-mode sweep reports the expected mode delays and MUF | passes against the reference model, RTL and netlists | `clean-06` bench and `make full_sweep` |
+| Functional, scan shift and BIST modes close at both corners with the margins | met at sign-off in every mode and corner (setup +0.132 ns, hold +0.042 ns) | `clean-07` |
+| Netlist simulation shows BIST passing on all nine macros in under 20,000 cycles | passes, 10,248 cycles, on the synthesized and final netlists | `clean-07` gatesim |
+| The two-mode sweep reports the expected mode delays and MUF | passes against the reference model, RTL and netlists | `clean-07` bench and `make full_sweep` |
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 463d4b7 (tag `v1.0`), the commit of run `clean-06`,
-whose verdict is given under Status: **not signed off**, SIGNOFF OPEN on
-the `tool:` row alone. Its flow, RTL, constraints, testbench and sign-off
-inputs are those of the run. The commits after it up to 4122c73 add the
-run's records and documents and put the run's figures into the reason of
-the pending row, which changes no check. The later changes of the
-constraints, CI, `make signoff` and the bench are given under Status. The
+Release 1.1 is commit 06d3f59, the commit of run `clean-07`, whose verdict
+is given under Status: **not signed off**, SIGNOFF OPEN on the `tool:` row
+alone. Its flow, RTL, constraints, testbench and sign-off inputs are those
+of the run. The commits after it add the run's records (`clock-04`,
+`clean-07`) and documents and put the run's figures into the reason of the
+pending row, which changes no check. The
 figures on this page were taken from the run's sign-off report, except
 where a later run is named.
 
 Open at release, besides the `tool:` row:
 
-* the exceptions inside one clock that have no testbench assertion or
-  proof (F17, F18, H1 to H4), and the views' limits. H1 to H4 and F18 are
-  gone since release 1.0, and F17 stays, as a bound (hand-off table below);
+* the clock skew and clock power aims of the new tree, in the table under
+  Status;
+* F17, the one-period bound of `scan_out` in normal operation, which rests
+  on a board rule (hand-off table below);
 * the bond wires over 2.5 mm, in the same table;
-* the CI time against its aim of 20 min (1,207 s at the landing of
-  463d4b7), met since commit 871e53d, under Building and testing.
+* the Liberty models cover `func` only;
+* the bench takes over 40 s on the RTL.
+
+## Release 1.0
+
+Release 1.0 is commit 463d4b7, the commit of run `clean-06`: SIGNOFF OPEN
+on the same `tool:` row alone. Main no longer rebuilds its layout, since
+the tree stage changed; `make signoff` at 463d4b7 rebuilds it (a clean
+run of it on another machine gave `clean-06`'s databases and figures). Its
+figures are in the table under Status and in runs/clean-06.rst.
 
 ## Building and testing
 
@@ -166,8 +173,10 @@ legalisation (`make chains`, without the placement repair), then
 with its own log in build/ci/ and its thread count pinned for a 15-core
 machine. Runs from clean clones with an empty HOME passed in 1,043 s
 (17.4 min) at commit 871e53d, 821 s at 7d819b9 and 768 s (12.8 min) at
-05a3080 (run `ci-02`), which meets the aim of 20 min. Mutants is the long part. The placement repair and every later
-stage run only in `make signoff`.
+05a3080 (run `ci-02`), which meets the aim of 20 min; continuous
+integration at 06d3f59, the release 1.1 commit, passed in 1,059 s. Mutants
+is the long part. The placement repair and every later stage run only in
+`make signoff`.
 
 `make model` runs the reference model's self-checks and writes the bench
 cases in tests/cases/.
@@ -178,11 +187,11 @@ second hold round, fill, seal ring), then the whole `signoff run` with
 `--record` beside the flow's clock and timing report of each mode (`make
 report`) and the hand-off views (`make views`), and last the project's own
 checks (`make checks`), which read the sign-off run's results. From a
-clean checkout it took 5 h 34 min on 10 threads (run `clean-06`, at 463d4b7,
-where the reports and views still came after the own checks): 1 h 32 min to
-the end of detailed routing, 1 h 46 min for the ECO and the hold stage,
-1 h 50 min for the sign-off run and 19 min for the own checks (9 min),
-reports (4 min) and views (7 min).
+clean checkout it took 4 h 07 min on 10 threads (run `clean-07`, at 06d3f59):
+1 h 10 min to the end of detailed routing, 58 min for the ECO and the hold
+stage, 5 min for the final stage, seal ring and fill, 1 h 47 min for
+the sign-off run with the reports and views beside it, and 7 min
+for the own checks. Release 1.0's run (`clean-06`) took 5 h 34 min.
 
 `make picture` draws the final layout and `make bond-diagram` the bond
 diagram.
@@ -197,10 +206,10 @@ diagram, and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 | Item | Where | State |
 |---|---|---|
-| GDS with seal ring and fill, LEF, Liberty of each corner, final netlist, SPEF of each corner, SDC of each mode | `make views` into build/views/ | built and read back from `clean-06`'s final database by its `make signoff` (19 of 19 views); not signed off. The Liberty models cover func only, and the slow and fast SPEF carry their scale in the C_UNIT header (1.12 PF, 0.88 PF) |
+| GDS with seal ring and fill, LEF, Liberty of each corner, final netlist, SPEF of each corner, SDC of each mode | `make views` into build/views/ | built and read back from `clean-07`'s final database by its `make signoff` (19 of 19 views); not signed off. The Liberty models cover func only, and the slow and fast SPEF carry their scale in the C_UNIT header (1.12 PF, 0.88 PF) |
 | Pad list and bond diagram in a QFN-64 package of 8 x 8 mm at 0.4 mm pitch | *Caracara-CSR pad list* | no wire crosses; 56 of 64 wires are over 2.5 mm, so the package must be confirmed with the assembly house |
-| Constraints with a reason for each exception | *Caracara-CSR timing constraints* | 21 exceptions in run `timing-02` (26 in release 1.0). F17, the one-period bound of `scan_out` in normal operation, has no testbench assertion or proof: it rests on a board rule, listed there. Its hold check stands since run `timing-02` (release 1.0 removes it with F18), and the functional pins in shift are timed as I/O delays since run `timing-01` (release 1.0 bounds them by exceptions H1 to H4). F13 and F14 are backed by the BIST output check, which ran in every bench and gate-level run of `clean-06` |
-| BIST and scan protocol | *Caracara-CSR integration notes*, section BIST and scan protocol | figures from `clean-06` |
+| Constraints with a reason for each exception | *Caracara-CSR timing constraints* | 21 exceptions in run `clean-07` (26 in release 1.0). F17, the one-period bound of `scan_out` in normal operation, has no testbench assertion or proof: it rests on a board rule, listed there. Its hold check stands and the functional pins in shift are timed as I/O delays (release 1.0 removes the first with F18 and bounds the second by exceptions H1 to H4). F13 and F14 are backed by the BIST output check, which ran in every bench and gate-level run of `clean-07` |
+| BIST and scan protocol | *Caracara-CSR integration notes*, section BIST and scan protocol | figures from `clean-07` |
 
 ## Documents
 
