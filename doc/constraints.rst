@@ -55,7 +55,7 @@ muxes replace both by ``clk``. No mode has clock groups. Every clock has
 propagated once the tree is built. Cell and net delays are derated by 5%
 early and late. The clock gates (``sg13g2_slgcp_1``) are timed by their
 Liberty setup and hold checks from the enable to the clock in every mode,
-with no exception: this holds for the gate copies at the leaves and for
+as a register's data pin is, and so are the gate copies at the leaves and
 the merged gates, whose enable is the AND of two RTL enables
 (*Caracara-CSR specification*, section Clock tree). In run ``clean-07``
 the worst setup path of ``shift`` ends on a gate copy's enable (14.949 ns

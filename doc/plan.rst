@@ -79,8 +79,9 @@ flow's tree stage changes only the layout:
   of the mux's own branch and 0.15 ns for the mux, so that in ``shift`` its
   registers arrive with the rest.
 
-Run ``clean-07`` (release 1.1) gives, by the own clock script on the final
-database in ``func``:
+Run ``clean-07`` (release 1.1) gives, by the flow's clock report on the
+final database in ``func`` (the cells from the pad by the own script of run
+``clock-04`` on the same database):
 
 .. list-table::
    :header-rows: 1
@@ -712,9 +713,9 @@ included. Supply enters only at the pads. The static drop is at most 3% per
 rail, and DC current density stays within the technology LEF's limits. Run
 clean-07 (release 1.1) gives 40.81 mW on the power workload, 13.14 mW of it
 in the clock tree, and a static drop of 0.365% on VDD and 0.316% on VSS at
-that power (release 1.0, run clean-06: 41.72 mW, 0.383% and 0.307%). Both are estimates, because the power is
-taken at the typical corner and the macros' share of it comes from their
-typical Liberty view.
+that power (release 1.0, run clean-06: 41.72 mW, 0.383% and 0.307%). Both
+are estimates, because the power is taken at the typical corner and the
+macros' share of it comes from their typical Liberty view.
 
 Timing budgets
 --------------
