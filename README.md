@@ -70,16 +70,17 @@ flow's extraction (release 1.0's figures from run `clock-01`, release 1.1's
 from run `clock-04` on the same database as `clean-07`'s, checksum for
 checksum).
 
-Aims of the new tree, on the final database:
+Aims of the new tree, on the final database, against the figures of the
+table above:
 
-| Aim | Release 1.0 | Release 1.1 | State |
-|---|---|---|---|
-| `clk` mean insertion, slow, `func`, at most 3.2 ns | 4.269 ns | 2.557 ns | met |
-| `clk` skew, slow and fast, at most 0.5 and 0.25 ns | 1.418 and 0.702 ns | 0.955 and 0.450 ns | missed: the eleven trees of run `clock-02` (gate copies per leaf cluster, per region, as one tree or as subtrees, with and without lifts) had 0.651 to 0.897 ns at the slow corner of the tree stage, and routing added 0.3 ns to the chosen one. Upper tree nets whose leaf clusters straddle a macro row (one with 0.14 pF by the placement estimate, 0.44 pF routed) slow their leaf buffers by 0.2 to 0.4 ns, and the latest registers hang there (run `clock-04`). Release 1.0's latest branch had the same cause |
-| no `dlygate` in the tree, fewer than half the balancing buffers | 64 `dlygate`, 419 cells | none, 38 lifts (54 with the slew splits) | met |
-| `clock_power_mw` at least 20% lower, `power_mw` lower | 13.91 of 41.72 mW | 13.14 of 40.81 mW (-5.6%, total -2.2%) | missed after three attempts (runs `clock-02`): the registers of one enable are scattered, about three to a 60 um cluster, so gates at the leaves put the buffers that sat below the coarse gates above them. A gate for each leaf cluster gave 71% more clock power, regions with leaf buffers 1% to 26% more, larger regions and a longer trunk 5% to 13.5% less (the last not routed) |
-| setup higher, worst path not split between a gated and an ungated branch near the root | +0.034 ns, split at the root | +0.132 ns | higher; the worst path is gated at both ends and parts at the third tree buffer, but the next one (+0.134 ns) still parts at the root buffer between the gate tree and the ungated register tree |
-| hold buffers (own check) not above release 1.0's | 3.87% | 1.87% | met |
+| Aim | State |
+|---|---|
+| `clk` mean insertion, slow, `func`, at most 3.2 ns | met |
+| `clk` skew, slow and fast, at most 0.5 and 0.25 ns | missed: the eleven trees of run `clock-02` (gate copies per leaf cluster, per region, as one tree or as subtrees, with and without lifts) had 0.651 to 0.897 ns at the slow corner of the tree stage, and routing added 0.3 ns to the chosen one. Upper tree nets whose leaf clusters straddle a macro row (one with 0.14 pF by the placement estimate, 0.44 pF routed) slow their leaf buffers by 0.2 to 0.4 ns, and the latest registers hang there (run `clock-04`). Release 1.0's latest branch had the same cause |
+| no `dlygate` in the tree, fewer than half the balancing buffers | met (38 lifts against 419 cells) |
+| `clock_power_mw` at least 20% lower, `power_mw` lower | clock power 5.6% lower and total power 2.2% lower: missed after three attempts (run `clock-02`). The registers of one enable are scattered, about three to a 60 um cluster, so gates at the leaves put the buffers that sat below the coarse gates above them. A gate for each leaf cluster gave 71% more clock power, regions with leaf buffers 1% to 26% more, larger regions and a longer trunk 5% to 13.5% less (the last not routed) |
+| setup higher, worst path not split between a gated and an ungated branch near the root | setup higher; the worst path is gated at both ends and parts at the third tree buffer, but the next one (+0.134 ns) still parts at the root buffer between the gate tree and the ungated register tree |
+| hold buffers (own check) not above release 1.0's | met |
 
 | Open item | Figure in `clean-07` | Cause | Stands in |
 |---|---|---|---|
