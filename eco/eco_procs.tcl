@@ -92,20 +92,78 @@ proc antenna_pins { report } {
   return $pins
 }
 
+# List the shapes of a wire: {via VIA X Y XMIN YMIN XMAX YMAX} for each via
+# and {box LAYER XMIN YMIN XMAX YMAX} for each segment and each patch
+# dbWirePathItr gives the paths' segments and vias but skips the RECT
+# patches that the router adds for minimum area (DEF "RECT ( dx1 dy1 dx2
+# dy2 )" after a point); left out of the held copy, one of them let the
+# route of run scan-out-05 break the Metal2 spacing rule beside it. The
+# decoder gives each patch's point and layer, and the wire's own data the
+# four offsets, in the same order: the counts must agree.
+proc wire_shapes { wire } {
+  # One set of iterators for every call
+  if { ![info exists ::wire_iterators] } {
+    set ::wire_iterators [list [odb::dbWirePath] [odb::dbWirePathShape] [odb::dbWirePathItr] \
+      [odb::dbWireDecoder]]
+  }
+  lassign $::wire_iterators path path_shape paths decoder
+  set shapes {}
+  $paths begin $wire
+  while { [$paths getNextPath $path] } {
+    while { [$paths getNextShape $path_shape] } {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if { [$shape isVia] } {
+        set point [odb::dbWirePathShape_point_get $path_shape]
+        set via [$shape getTechVia]
+        if { $via eq "NULL" } {
+          set via [$shape getVia]
+        }
+        lappend shapes [list via $via [$point getX] [$point getY] \
+          [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      } else {
+        lappend shapes [list box [$shape getTechLayer] \
+          [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  # Offsets of each patch: opcode RECT (14 under the opcode mask 0x1f) and
+  # the three operands after it
+  set offsets {}
+  set length [$wire length]
+  for { set i 0 } { $i < $length } { incr i } {
+    if { ([$wire getOpcode $i] & 0x1f) == 14 } {
+      lappend offsets [list [$wire getData $i] [$wire getData [expr {$i + 1}]] \
+        [$wire getData [expr {$i + 2}]] [$wire getData [expr {$i + 3}]]]
+    }
+  }
+  $decoder begin $wire
+  set patches 0
+  while { [set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE } {
+    if { $opcode != $::odb::dbWireDecoder_RECT } continue
+    if { $patches >= [llength $offsets] } break
+    lassign [$decoder getPoint] x y
+    lassign [lindex $offsets $patches] dx1 dy1 dx2 dy2
+    lappend shapes [list box [$decoder getLayer] [expr {$x + min($dx1, $dx2)}] \
+      [expr {$y + min($dy1, $dy2)}] [expr {$x + max($dx1, $dx2)}] [expr {$y + max($dy1, $dy2)}]]
+    incr patches
+  }
+  if { $patches != [llength $offsets] || $opcode != $::odb::dbWireDecoder_END_DECODE } {
+    error "net [[$wire getNet] getName]: [llength $offsets] patches in the wire's data, the decoder reads more or fewer"
+  }
+  return $shapes
+}
+
 # Hold every routed net as special wiring
 # The router rips up and reroutes the neighbours of the nets that it routes,
 # the clock trunks among them (63 nets in run scan-out-03), and a wire type
 # of FIXED does not stop it. Special wiring is never rerouted, so every net
-# that has a wire is copied shape for shape into special wiring, and the
-# router sees only the unrouted nets. It then drops the held nets' own
-# wires, which the splice below takes back from the database written before
-# the route. With nets held, the router's pin access crashes as it writes
-# the access points, so they are found in the session ahead.
+# that has a wire is copied shape for shape, patches too, into special
+# wiring, and the router sees only the unrouted nets. It then drops the held
+# nets' own wires, which the splice below takes back from the database
+# written before the route. With nets held, the router's pin access crashes
+# as it writes the access points, so they are found in the session ahead.
 proc hold_nets { } {
   set block [ord::get_db_block]
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  set paths [odb::dbWirePathItr]
   set held 0
   set boxes 0
   foreach net [$block getNets] {
@@ -113,23 +171,15 @@ proc hold_nets { } {
     set wire [$net getWire]
     if { $wire eq "NULL" } continue
     set special [odb::dbSWire_create $net ROUTED]
-    $paths begin $wire
-    while { [$paths getNextPath $path] } {
-      while { [$paths getNextShape $path_shape] } {
-        set shape [odb::dbWirePathShape_shape_get $path_shape]
-        if { [$shape isVia] } {
-          set point [odb::dbWirePathShape_point_get $path_shape]
-          set via [$shape getTechVia]
-          if { $via eq "NULL" } {
-            set via [$shape getVia]
-          }
-          odb::dbSBox_create $special $via [$point getX] [$point getY] NONE
-        } else {
-          odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] \
-            [$shape xMax] [$shape yMax] NONE
-        }
-        incr boxes
+    foreach shape [wire_shapes $wire] {
+      if { [lindex $shape 0] eq "via" } {
+        lassign $shape - via x y
+        odb::dbSBox_create $special $via $x $y NONE
+      } else {
+        lassign $shape - layer x_min y_min x_max y_max
+        odb::dbSBox_create $special $layer $x_min $y_min $x_max $y_max NONE
       }
+      incr boxes
     }
     $net clearGuides
     $net setSpecial
@@ -179,9 +229,6 @@ proc unroute_changed { } {
     lappend outlines [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
       [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
   }
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  set paths [odb::dbWirePathItr]
   set changed [dict create]
   foreach net [$block getNets] {
     if { [$net getSigType] ni {SIGNAL CLOCK} } continue
@@ -189,19 +236,18 @@ proc unroute_changed { } {
     set wire [$net getWire]
     set unroute [expr {![dict exists $::eco_nets $name] || [dict get $::eco_nets $name] ne [net_pins $net]}]
     if { !$unroute && $wire ne "NULL" } {
-      $paths begin $wire
-      while { !$unroute && [$paths getNextPath $path] } {
-        while { [$paths getNextShape $path_shape] } {
-          set shape [odb::dbWirePathShape_shape_get $path_shape]
-          foreach outline $outlines {
-            lassign $outline x_min y_min x_max y_max
-            if { [$shape xMax] > $x_min && [$shape xMin] < $x_max && [$shape yMax] > $y_min && [$shape yMin] < $y_max } {
-              set unroute 1
-              puts "scan_out ECO: net $name crosses a new cell"
-              break
-            }
+      foreach shape [wire_shapes $wire] {
+        lassign [lrange $shape end-3 end] s_x_min s_y_min s_x_max s_y_max
+        foreach outline $outlines {
+          lassign $outline x_min y_min x_max y_max
+          if { $s_x_max > $x_min && $s_x_min < $x_max && $s_y_max > $y_min && $s_y_min < $y_max } {
+            set unroute 1
+            break
           }
-          if { $unroute } break
+        }
+        if { $unroute } {
+          puts "scan_out ECO: net $name crosses a new cell"
+          break
         }
       }
     }
