@@ -404,3 +404,12 @@ tree, clocks are ideal and parasitics are estimated from placement.
      - 0
      - 1 spacing; DRC not run
      - 1.105
+   * - ``scan-out-06``
+     - 3e1e025
+     - ECO stage with the held wires' min-area patches copied, final, seal ring, fill, ``signoff run --only routing,frozen``: ``frozen`` 6 of 6, ``routing`` clean but for its ``tool:`` row (and the stale pending row, since removed); only ``_094739_`` differs from ``scan-out-05``
+     - n/a
+     - 0
+     - n/a
+     - 0
+     - 0; DRC not run
+     - n/a
