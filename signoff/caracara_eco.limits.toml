@@ -2,8 +2,8 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# planned size is about 31,000 cells; this is a ceiling at twice that
-cells = 62000
+# planned size, about 31,000 cells
+cells = 31000
 
 [limits]
 ir_drop_pct = 3
