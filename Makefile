@@ -3,14 +3,13 @@
 SIGNOFF_JOBS ?= 8
 SIGNOFF_CONFIG = signoff/caracara.toml
 
-.PHONY: all ci bench coverage mutants early signoff signoff-base signoff-run reports-views views tree-power bond-diagram lock help
+.PHONY: all ci bench coverage mutants early signoff signoff-run reports-views views tree-power bond-diagram lock help
 
 all: place
 
 include model/model.mk
 include flow/flow.mk
 include scripts/checks.mk
-include eco/eco.mk
 
 help:
 	@echo "make model        reference model self-checks and bench cases"
@@ -20,10 +19,8 @@ help:
 	@echo "make early        signoff --early on the placed database (EARLY_ODB names another)"
 	@echo "make coverage     signoff coverage of the RTL by the bench"
 	@echo "make ci           what continuous integration runs"
-	@echo "make signoff      release 1.1's stages, the scan_out ECO to GDS, its signoff run, own checks, reports and views"
-	@echo "make signoff-base release 1.1's stages to GDS, its signoff run, own checks, reports and views"
-	@echo "make bench-eco    signoff lock, design and bench checks of the ECO, with the patched bench"
-	@echo "make views        hand-off views from release 1.1's final database (eco-views: the ECO's)"
+	@echo "make signoff      every stage to GDS, the signoff run, own checks, reports and views"
+	@echo "make views        hand-off views from the final database"
 	@echo "make tree-power   clock tree power of a stage with a sign-off run's activity"
 	@echo "make bond-diagram bond diagram in the QFN-64 package, fails on a flagged wire"
 
@@ -51,13 +48,11 @@ early: $(EARLY_ODB)
 # floorplan check read that database. Placement repair and the later stages
 # run only in the whole sign-off. The counts are pinned to fit a 15-core
 # runner: 1 job each for bench and coverage, 10 for mutants, the longest
-# part, and 3 threads for the flow, then 3 jobs for the early check. The
-# ECO's bench, with its patched copy, follows the bench on the same job.
+# part, and 3 threads for the flow, then 3 jobs for the early check.
 CI_LOGS = $(CARACARA_ROOT)/build/ci
 CI_ODB = $(FLOW_BUILD)/5_2_chains.odb
-CI_PARTS = bench bench-eco coverage mutants chains early check_floorplan
+CI_PARTS = bench coverage mutants chains early check_floorplan
 CI_ARGS_bench = SIGNOFF_JOBS=1
-CI_ARGS_bench-eco = SIGNOFF_JOBS=1
 CI_ARGS_coverage = SIGNOFF_JOBS=1
 CI_ARGS_mutants = SIGNOFF_JOBS=10
 CI_ARGS_chains = NUM_CORES=3
@@ -83,7 +78,6 @@ ci:
 	exit $$status
 
 ci-early ci-check_floorplan: ci-chains
-ci-bench-eco: ci-bench
 
 # One part in its own make, with its output kept in its log
 # A failed part prints the end of its log, marked with its name.
@@ -103,21 +97,12 @@ $(addprefix ci-,$(CI_PARTS)): ci-%:
 	fi; \
 	exit $$status
 
-# Whole sign-off of release 1.2
-# Release 1.1's stages rebuild its final database, the scan_out ECO applies
-# to it, and the ECO's layout is signed off. The flow's reports and the views
-# need only the ECO's final database, so they run beside the sign-off run on
-# 4 threads; the own checks read the sign-off run's parasitics and IR
-# results, so they come after it. Every part runs even after an earlier one
-# fails, and the target fails if any part failed.
-signoff: eco-gds
-	@status=0; \
-	$(MAKE) --no-print-directory -k -j 2 signoff-eco-run eco-reports-views || status=1; \
-	$(MAKE) eco-checks || status=1; \
-	exit $$status
-
-# Whole sign-off of release 1.1's layout, as run clean-07
-signoff-base: gds
+# Whole sign-off
+# The flow's reports and the views need only the final database, so they run
+# beside the sign-off run on 4 threads. The own checks read the sign-off
+# run's parasitics and IR results, so they come after it. Every part runs
+# even after an earlier one fails, and the target fails if any part failed.
+signoff: gds
 	@status=0; \
 	$(MAKE) --no-print-directory -k -j 2 signoff-run reports-views || status=1; \
 	$(MAKE) checks || status=1; \

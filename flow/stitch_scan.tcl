@@ -121,6 +121,13 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 set scan_enable [pad_net u_pad_scan_en p2c]
 set latch_master [[ord::get_db] findMaster sg13g2_dllrq_1]
 set tie_master [[ord::get_db] findMaster sg13g2_tiehi]
+set gate_master [[ord::get_db] findMaster sg13g2_and2_1]
+set test_mode_net [pad_net u_pad_test_mode p2c]
+set core_box [$block getCoreArea]
+set core_x0 [$core_box xMin]
+set core_y0 [$core_box yMin]
+set core_x1 [expr {[$core_box xMax] - [$gate_master getWidth]}]
+set core_y1 [expr {[$core_box yMax] - [$gate_master getHeight]}]
 set latches 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set previous [pad_net u_pad_scan_in$chain p2c]
@@ -155,11 +162,24 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set previous_inst $inst
   }
 
-  # Hand the chain's end to scan_out in place of its tie cell
+  # Hand the chain's end to scan_out through a gate, in place of its tie cell
+  # The gate holds scan_out at 0 while test_mode is 0, as the interface
+  # states. Its test_mode input comes from the pad's own net, which runs up
+  # the east edge past the scan_out pads. The gate drives only the pad's c2p
+  # pin, so the smallest AND is enough, and it is placed at that pin for the
+  # legaliser to move.
   set out_pin [[$block findInst u_pad_scan_out$chain] findITerm c2p]
   set tied [$out_pin getNet]
   $out_pin disconnect
-  $out_pin connect $previous
+  set gate [odb::dbInst_create $block $gate_master scan_out_gate$chain]
+  set gated_net [odb::dbNet_create $block scan_out_gated$chain]
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect $test_mode_net
+  [$gate findITerm X] connect $gated_net
+  $out_pin connect $gated_net
+  lassign [$out_pin getAvgXY] found pin_x pin_y
+  $gate setLocation [expr {min(max($pin_x, $core_x0), $core_x1)}] [expr {min(max($pin_y, $core_y0), $core_y1)}]
+  $gate setPlacementStatus PLACED
   if { $tied ne "NULL" && [llength [$tied getITerms]] == 1 } {
     set tie_cell [[lindex [$tied getITerms] 0] getInst]
     odb::dbInst_destroy $tie_cell

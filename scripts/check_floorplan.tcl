@@ -303,7 +303,8 @@ result [expr {[dict values $supply_count] eq {7 7 5 5}}] "supply pads VDD, VSS, 
 
 # Check the scan chains
 # Each chain runs from its scan_in pad through the scan inputs of flops and
-# lockup latches to its scan_out pad.
+# lockup latches to its scan_out pad, which it reaches through buffers and
+# the AND gate with test_mode ahead of the pad.
 proc is_buffer { inst } {
   return [string match sg13g2_buf_* [[$inst getMaster] getName]]
 }
@@ -320,13 +321,24 @@ proc chain_loads { net } {
   }
   return $loads
 }
+set test_mode_net [[[$block findInst u_pad_test_mode] findITerm p2c] getNet]
+proc passes { inst pin_name } {
+  if { [is_buffer $inst] } {
+    return [expr {$pin_name eq "A"}]
+  }
+  if { ![string match sg13g2_and2_* [[$inst getMaster] getName]] || $pin_name ni {A B} } {
+    return 0
+  }
+  set other [expr {$pin_name eq "A" ? "B" : "A"}]
+  return [expr {[[$inst findITerm $other] getNet] eq $::test_mode_net}]
+}
 proc reaches { net pin } {
   if { $net eq [$pin getNet] } {
     return 1
   }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if { [is_buffer $inst] && [[$iterm getMTerm] getName] eq "A" && [reaches [[$inst findITerm X] getNet] $pin] } {
+    if { [passes $inst [[$iterm getMTerm] getName]] && [reaches [[$inst findITerm X] getNet] $pin] } {
       return 1
     }
   }

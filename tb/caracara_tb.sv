@@ -124,6 +124,15 @@ module caracara_tb;
     // BIST pins move only where a march starts or ends
     bist_output_check u_bist_pins (.period_ns(period_ns), .rst_n(rst_n), .done(bist_done), .fail(bist_fail));
 
+    // scan_out stays low outside test mode
+    // Sampled on every rising clk edge, since the bench moves test_mode only
+    // while clk is low.
+    always @(posedge clk) begin
+        if (test_mode === 1'b0 && scan_out !== 4'b0000) begin
+            $error("scan_out is %b while test_mode is 0", scan_out);
+        end
+    end
+
     // Run settings
     string test_name = "";
     string case_folder = "tests/cases";
