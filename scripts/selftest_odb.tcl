@@ -43,7 +43,9 @@ switch $kind {
     puts "moved [plain_name $inst] to [$inst getLocation]"
   }
   hold {
-    # Add unplaced delay cells named as hold repair names them, 9% of the cell area
+    # Add unplaced delay cells named as each hold repair names them, 9% of the cell area
+    # Three quarters take the names of the flow's own hold stages, so that a
+    # check that counted hold<N> alone would see only 2.25% and pass.
     set cell_area 0.0
     foreach inst [$block getInsts] {
       set master [$inst getMaster]
@@ -54,8 +56,9 @@ switch $kind {
     set master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
     set area [expr {double([$master getWidth]) * [$master getHeight]}]
     set count [expr {int(ceil(0.09 * $cell_area / 0.91 / $area))}]
+    set prefixes {hold hold_shift_ hold_shift_eco_ hold_branch_}
     for {set index 1} {$index <= $count} {incr index} {
-      odb::dbInst_create $block $master hold$index
+      odb::dbInst_create $block $master [lindex $prefixes [expr {$index % 4}]]$index
     }
     puts "added $count hold buffers"
   }
