@@ -166,7 +166,7 @@ changes neither.
 
 While the test runs, register access works as usual, memory-window reads
 return 0xBAD0BAD0 and set ``STATUS.HOST_ERROR``, and lane enables are
-refused. When it ends, the tracker clears the track table. The
+refused. When it ends, the tracker clears the track table and ``MUF``. The
 accumulators and histories keep the march's last pattern (0x5555_5555 at
 even and 0xAAAA_AAAA at odd macro addresses) until the first frame of each
 strip overwrites it.

@@ -179,9 +179,10 @@ unless the table says that the datapath reset clears it.
      - 0
      - [0] ``FIFO_OVERFLOW`` (also cleared by the datapath reset),
        [1] ``HOST_ERROR``, [2] ``BIST_REFUSED``, [3] ``BIST_BUSY``,
-       [4] ``TRACK_CLEAR_BUSY``, [5] ``FE_PENDING``, [6] ``DATAPATH_BUSY``
-       (a lane is enabled, or a frame is queued or in process, sampled one
-       clock cycle before the read)
+       [4] ``TRACK_CLEAR_BUSY`` (also 1 while the datapath reset is held),
+       [5] ``FE_PENDING``, [6] ``DATAPATH_BUSY`` (a lane is enabled, a frame
+       is queued or in process, or the tracker is busy, its table clear and
+       the datapath reset included, sampled one clock cycle before the read)
    * - 0x0003
      - ``IRQ_STATUS``
      - W1C
@@ -227,7 +228,7 @@ unless the table says that the datapath reset clears it.
      - [1:0] band and [3:2] attenuator as driven on the pads
    * - 0x000B
      - ``BIST_CONTROL``
-     - WO
+     - WO, reads 0
      - 0
      - [0] ``START``: writing 1 starts the memory test if the datapath is idle
    * - 0x000C
@@ -270,8 +271,9 @@ unless the table says that the datapath reset clears it.
      - ``MUF``
      - RO
      - 0
-     - one per link, [15:0] strip number and [31] ``VALID``, cleared by the
-       datapath reset
+     - one per link, [15:0] strip number and [31] ``VALID``, 0 while the
+       link has no valid mode, cleared with the track table: by the chip
+       reset, the datapath reset and the clear after a memory test
    * - 0x0016 to 0x0019
      - ``STRIP_COUNT``
      - RO
@@ -282,7 +284,8 @@ unless the table says that the datapath reset clears it.
      - ``FFT_CYCLES``
      - RO
      - 0
-     - [15:0] cycles of the last transform, from its start to its last write
+     - [15:0] cycles of the last transform, from its start to its last write,
+       cleared by the datapath reset
 
 Lane n (0 to 3) has its registers at 0x0100 + 16n.
 
@@ -298,8 +301,8 @@ Lane n (0 to 3) has its registers at 0x0100 + 16n.
      - ``LANE_CONTROL``
      - RW
      - 0
-     - [0] ``ENABLE``. Writing 1 is refused while BIST or the track-table clear
-       runs
+     - [0] ``ENABLE``. Writing 1 is refused while the datapath reset is held
+       and while BIST or the track-table clear runs
    * - 0x1
      - ``START_SECOND``
      - RW
@@ -335,7 +338,8 @@ Lane n (0 to 3) has its registers at 0x0100 + 16n.
      - RO, W1C on [2:1]
      - 0
      - [0] ``ACTIVE``, [1] ``START_MISSED``, [2] ``OVERRUN``, [31:16] frame
-       number of the sweep in progress. [2:0] and [31:16] are cleared by the
+       number of the sweep in progress, or the last frame number that the
+       lane reached while no sweep runs. [2:0] and [31:16] are cleared by the
        datapath reset
    * - 0x8
      - ``NEXT_START``
@@ -394,7 +398,8 @@ Requests that meet
    * - ``FE_CONTROL`` written during strips
      - staged, applied once every running link is between strips, as in the
        specification
-   * - BIST start while lanes are enabled or frames are being processed
+   * - BIST start while lanes are enabled, frames are being processed or the
+       datapath reset is held
      - refused, ``STATUS.BIST_REFUSED`` set, nothing else changes
    * - lane enable while BIST or the track-table clear runs
      - refused, ``ENABLE`` stays 0

@@ -214,6 +214,7 @@ every second cycle, so the lanes see a sample strobe no more often than every
 other cycle. Because the two clocks are frequency-locked at 2:1, the FIFO stays
 between one and three entries full in steady state. Each sample with
 ``adc_ovr`` set increments the saturating 16-bit counter ``OVERRANGE_COUNT``.
+Samples discarded during a datapath reset are not counted.
 
 Time base
 ~~~~~~~~~
@@ -224,7 +225,8 @@ write it to align it with GPS time. The 26-bit sample counter counts ADC samples
 since the last detected edge. The first sample after the edge has count 0. It
 is the first sample that ``adc_clk`` captures at or after the first ``clk``
 edge that samples ``pps`` high, because the time base delays the edge to match
-the FIFO.
+the FIFO. Where an ``adc_clk`` edge lies within 2 ns of that ``clk`` edge,
+either the sample that it captures or the next one can take count 0.
 
 Dechirp lane
 ~~~~~~~~~~~~
@@ -389,7 +391,9 @@ writes its sums back, so the accumulator holds the strip's final sums until the
 link's next frame.
 
 A strip is ``FRAMES_PER_STRIP`` processed frames of one link (1 to 255, reset
-16). The first frame of a strip writes its power instead of adding it, so that
+16). A strip closes at the first frame that brings its count to
+``FRAMES_PER_STRIP`` or more, so a lower value written during a strip closes
+it at its next frame. The first frame of a strip writes its power instead of adding it, so that
 neither power-up contents nor a BIST pattern leak into a strip. On the strip's
 last frame, or on the sweep's last frame, the strip closes in the same pass:
 each bin's sum S becomes the 8-bit log power
@@ -470,8 +474,8 @@ sweep rate times the time from the sweep start to the end of that strip. The
 first strip of a sweep (strip 0) clears the link's eight entries and its
 ``MUF`` before its peaks are associated.
 
-The tracker clears the whole table in a 64-cycle pass after chip reset, after
-each datapath reset and after each BIST run. Lane enables are refused until
+The tracker clears the whole table and every link's ``MUF`` in a 64-cycle pass
+after chip reset, after each datapath reset and after each BIST run. Lane enables are refused until
 that pass has finished.
 
 Memories
