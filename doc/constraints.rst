@@ -13,19 +13,9 @@ Timing budgets.
 
 No exception is a blanket one. Every ``set_false_path`` removes only the
 hold check, and every one of them, like every ``set_max_delay``, names its
-clocks or its ports. In run ``timing-02`` (the sign-off timing checks with
-these constraint sets on the final database of run ``clean-06``) and in
-run ``clean-07`` (release 1.1) the sign-off exceptions check counted 21,
-found none without a reason and none that matches no path, and reported no
-blanket exception. Release 1.0 (run
-``clean-06``) has 26: four more on the functional pins in ``shift``, which
-these sets time as I/O delays instead, and a hold false path to
-``scan_out``, whose hold these sets check.
-
-Release 1.2 is release 1.1's layout with the ``scan_out`` ECO, which gates
-each ``scan_out`` pad with ``test_mode``. Its copy of the ``func`` set drops
-F17, because ``scan_out`` is then constant in ``func`` and ``bist``, and the
-other two sets are unchanged (section Release 1.2).
+clocks or its ports. In run ``clean-09`` the sign-off exceptions check
+counted 20, found none without a reason and none that matches no path, and
+reported no blanket exception.
 
 Clocks
 ------
@@ -151,8 +141,8 @@ I/O delays
      - ``clk`` rise
      - 0.0
      - Unused in these modes. The zero delay gives the timer a start or end
-       point. In release 1.1 ``scan_out`` keeps its hold check against it. In
-       release 1.2 ``scan_out`` is constant here, so it has no path.
+       point. ``scan_out`` is constant here (section Scan outputs), so it has
+       no path.
    * - ``shift``
      - ``scan_en``, ``scan_in[3:0]``
      - ``clk`` rise
@@ -289,12 +279,6 @@ data pin, and leaves out the clock latency of both ends.
      - ``set_false_path -hold`` from ``scan_in[3:0]``
      - As F15
      - As F15
-   * - F17
-     - ``set_max_delay`` one core period to ``scan_out[3:0]``, in release 1.1
-       only
-     - ``scan_out`` is meaningful only while ``scan_en`` is 1.
-     - A bound, not a false or multicycle path. It rests on the board, see
-       Open items. Release 1.2 has no F17
 
 F3 to F10 stand in place of clock groups. Asynchronous groups would leave the
 Gray pointer into its first synchroniser stage without any bound, as
@@ -354,45 +338,28 @@ Two cycles are enough because a value may reach the pad as late as one period
 after its edge and, with no hold check, the next value as early as its own
 edge, so the pad shows every value for at least one whole period. A chip
 reset counts as a long hold, as in the *Output hold check*. With the check in
-place, in run ``clean-07``, the bench passed all 11 runs on the RTL and the
-gate-level simulation all 22 items on the synthesised and final netlists.
+place, in run ``clean-09``, the bench passed all 12 runs on the RTL and the
+gate-level simulation all 24 items on the synthesised and final netlists.
 
-Release 1.2
------------
+Scan outputs
+------------
 
-In release 1.2 each ``scan_out`` pad is driven by a two-input AND of the last
-element of its chain and ``test_mode`` (*Caracara-CSR interface*, section
-Ports). The ``func`` set holds ``test_mode`` at 0 by case analysis, and the
-``bist`` set reads it, so the timer sees ``scan_out`` as a constant 0 in both
-modes and it needs no exception. The ECO's copy of the ``func`` set keeps the
-zero output delay on ``scan_out`` and drops F17, and nothing else changes.
-In ``shift`` ``test_mode`` is 1, and ``scan_out`` is timed through its gate
-against the tester's window as before.
+Each ``scan_out`` pad is driven by a two-input AND of the last element of its
+chain and ``test_mode`` (*Caracara-CSR interface*, section Ports), which scan
+stitching inserts. The ``func`` set holds ``test_mode`` at 0 by case
+analysis, and the ``bist`` set reads it, so the timer sees ``scan_out`` as a
+constant 0 in both modes and it needs no exception. In ``shift``
+``test_mode`` is 1, and ``scan_out`` is timed through its gate against the
+tester's window.
 
-Two checks back the change. The sign-off equivalence check of the ECO's
-level compares ``scan_out`` with the RTL, which ties it low, while
-``scan_en`` and ``test_mode`` are 0. The ECO's bench adds the *scan_out
-check*, which raises an error at any rising edge of ``clk`` at which
-``test_mode`` is 0 and a ``scan_out`` bit is not. It runs in every bench and
-gate-level run. On release 1.1's final netlist the gate-level simulation
-with this check failed 8 of its 11 runs (run ``scan-out-01``), as it must,
-since those pins follow their chains there.
+Two checks back this. The sign-off equivalence check compares ``scan_out``
+with the RTL, which ties it low, while ``scan_en`` and ``test_mode`` are 0.
+The chip testbench raises an error at any rising edge of ``clk`` at which
+``test_mode`` is 0 and a ``scan_out`` bit is not, in every bench and
+gate-level run.
 
 Open items
 ----------
-
-In release 1.1, F17 (``scan_out`` in normal operation) has no testbench
-assertion or proof. It is a bound and neither a false nor a multicycle path,
-and its hold check stands, but its reason rests on the board, which must not
-use ``scan_out`` while ``scan_en`` is 0 (*Caracara-CSR integration notes*,
-section Timing at the pins, for release 1.1). That is a rule for the board,
-not a property of the chip, so no bench or proof of the chip can show it.
-Timed as an ordinary output at one core period, ``scan_out`` would leave the
-board almost nothing: its data path alone took 5.65 ns at the slow corner in
-run ``timing-01`` (release 1.0's layout), the clock tree adds 2.56 ns in
-release 1.1 (run ``clean-07``; 4.27 ns in release 1.0), and with 0.25 ns of
-uncertainty about 0.01 ns of the 8.474 ns period is left. Release 1.2 closes
-this item for its own layout (section Release 1.2).
 
 The tester program must keep to the ``shift`` timing above: scan pins within
 8 ns and functional inputs between 10 ns and 18 ns after each rising edge of

@@ -49,9 +49,7 @@ Timing at the pins
    * - ``test_mode``, ``scan_en``, ``scan_in``
      - low in normal operation
    * - ``scan_out``
-     - 0 while ``test_mode`` is 0 (release 1.2). In releases 1.0 and 1.1 it
-       follows the last register of its chain and is not timed against
-       ``clk`` in normal operation, so leave it unused then
+     - 0 while ``test_mode`` is 0
 
 The pin timing above already allows for the clock trees inside the chip.
 For reference, the mean delay from each clock pin to its registers, as

@@ -97,10 +97,7 @@ Each ``scan_out`` pin is the output of an AND gate whose other input is
 ``test_mode``. While ``test_mode`` is 0, every ``scan_out`` bit therefore
 reads 0 in every cycle, whatever ``scan_en`` and the chain registers hold.
 While ``test_mode`` is 1, ``scan_out`` follows the last register of its
-chain, in shift and in capture. This holds from release 1.2. In releases 1.0
-and 1.1 the pins have no gate and follow the last register of their chains
-in every mode, so on those layouts leave ``scan_out`` unused in normal
-operation.
+chain, in shift and in capture.
 
 Outputs load 10 pF. ``fe_*`` and ``irq`` change only at a divide-by-four
 enable, so each value holds for at least four ``clk`` cycles, and they are

@@ -566,19 +566,11 @@ stitched by placement and shifted at 25 MHz. Lockup latches join segments of
 different clock domains, and no chain ends on a synchroniser's first stage.
 Clock gates are ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, whose
 test enable is ``scan_en``. In the RTL the scan ports exist and ``scan_out`` is
-tied low. The final netlist of run clean-07 has chains of 1,956 and 1,957
-flops, 7,825 scan flops in all.
-
-From release 1.2 an ECO on release 1.1's final database puts a two-input AND
-(``sg13g2_and2_1``) ahead of each ``scan_out`` pad, with ``test_mode`` from
-its pad on the other input, so that the pins read 0 outside test mode, as
-the RTL's tied outputs do. The gates take the place of fillers beside the
-pads' core pins, with three antenna diodes on the ``test_mode`` net, and
-every other cell keeps its place. The router moves the neighbours of the
-nets that it routes, clock trunks among them, so the changed nets and the
-nets whose wires cross a new cell are routed while every other net is held
-as special wiring, and their routes are then copied into the database
-(``eco/scan_out.tcl``, ``eco/route_alone.tcl``, ``eco/scan_out_round.tcl``).
+tied low. Stitching hands each chain's end to its ``scan_out`` pad through a
+two-input AND (``sg13g2_and2_1``, ``scan_out_gate<chain>``), with
+``test_mode`` from its pad on the other input, so that the pins read 0
+outside test mode, as the RTL's tied outputs do. The gate is placed at the
+pad's core pin and legalised with the other cells.
 
 Size
 ----

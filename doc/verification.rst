@@ -73,11 +73,9 @@ as a long hold of the reset value. ``bist_output_check`` watches
 ``bist_done`` and ``bist_fail`` and raises ``$error`` when either pin moves
 other than where a march starts or ends, by the rules in *Caracara-CSR timing
 constraints*, section Check of the BIST pins. It backs the exceptions F13 and
-F14 there. The ECO's copy of the testbench (``eco/bench.patch``, applied by
-``make eco-sources`` under ``build/eco/tb``) adds ``scan_out_check``, which
-raises ``$error`` at any rising edge of ``clk`` at which ``test_mode`` is 0
-and a ``scan_out`` bit is not, so it holds release 1.2 to *Caracara-CSR
-interface*, section Ports. Verilator stops a run at its first ``$error``, so
+F14 there. The testbench also raises ``$error`` at any rising edge of
+``clk`` at which ``test_mode`` is 0 and a ``scan_out`` bit is not, which
+holds the layout to *Caracara-CSR interface*, section Ports. Verilator stops a run at its first ``$error``, so
 the run ends without ``BENCH PASS``. A watchdog ends a run that stops making progress with
 ``BENCH FAIL``.
 
@@ -356,13 +354,16 @@ detail that the specification leaves open, as listed below.
 Failure test of the scan_out check
 ----------------------------------
 
-``scan_out_check`` was seen to fail at gate level on release 1.1's final
-netlist, whose ``scan_out`` pins follow their chains' last registers (run
-``scan-out-01``). Eight of the 11 runs failed on that netlist from all four
-starts, each at the check, and all 11 passed on the synthesised netlist,
-where ``scan_out`` is tied low::
+The ``scan_out`` check was seen to fail at gate level on a final netlist
+whose ``scan_out`` pins follow their chains' last registers with no gate
+(run ``scan-out-01``, release 1.1's layout). Eight of the 11 runs failed on
+that netlist from all four starts, each at the check, and all 11 passed on
+the synthesised netlist, where ``scan_out`` is tied low::
 
     [71118000] %Error: scan_out_check.sv:16: Assertion failed in caracara_tb.u_scan_out: caracara_tb.u_scan_out: scan_out is 0100 while test_mode is 0
+
+The check then stood in a module of its own, and it now stands in the
+testbench's top with the same condition.
 
 Failure test of the BIST output check
 -------------------------------------
