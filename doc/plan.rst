@@ -283,7 +283,8 @@ two's complement, wrapping:
   c1[m] = v[m] - v[m-1], c2[m] = c1[m] - c1[m-1]
 * output y[m] = saturate16((c2[m] + 2^(2D-1)) >> 2D), arithmetic shift.
 
-All state is zero at the sweep start, so v[-1] = c1[-1] = 0. The gain of
+The integrators, combs and decimation count are zero at the start of every
+sweep, whatever ran before it, so v[-1] = c1[-1] = 0. The gain of
 R^2 = 2^(2D) is removed exactly by the shift, and 40 bits hold 16 input bits plus
 2 x 12 bits of growth. Output sample m has index m mod 512 in frame m / 512
 (integer division), and a sweep ends after its last frame's sample 511.

@@ -269,6 +269,9 @@ module dechirp_lane (
     logic integrate_i;
     logic integrate_q;
 
+    // Clear the later stages at a sweep start too. A completed sweep takes
+    // samples until its last output leaves, and the datapath clock stops with
+    // those samples still in flight.
     always_ff @(posedge datapath_clk or negedge dp_rst_n) begin
         if (!dp_rst_n) begin
             lookup_cos  <= 1'b0;
@@ -277,6 +280,11 @@ module dechirp_lane (
             integrate_q <= 1'b0;
         end else if (abort_now) begin
             lookup_cos  <= 1'b0;
+            lookup_sin  <= 1'b0;
+            integrate_i <= 1'b0;
+            integrate_q <= 1'b0;
+        end else if (in_start_q) begin
+            lookup_cos  <= in_valid_q;
             lookup_sin  <= 1'b0;
             integrate_i <= 1'b0;
             integrate_q <= 1'b0;
