@@ -74,6 +74,7 @@
       "+test=overrun",
       "+test=fe",
       "+test=strong",
+      "+test=sweeps",
       "+test=bist_fault +sram_fault",
       "+test=bist_pattern +sram_pattern_fault"
     ]

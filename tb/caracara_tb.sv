@@ -1955,6 +1955,72 @@ module caracara_tb;
     endtask
 
     // ------------------------------------------------------------------
+    // Sweep that follows a completed sweep
+
+    localparam int          SWEEPS_OFFSET  = 50;
+    localparam int          SWEEPS_SAMPLES = SWEEPS_OFFSET + 8192 + 64;
+    localparam logic [31:0] SWEEPS_FREQ    = 32'h0400_0000;
+
+    // A tone of 3,000 LSB, 40.5 bins above the lane frequency, that runs on
+    // into the frame after the sweep
+    function automatic void sweeps_tone();
+        mode_count = 1;
+        mode_link[0] = 0;
+        mode_delay[0] = 0;
+        mode_amplitude[0] = 3000;
+        mode_first[0] = 0;
+        mode_last[0] = 1;
+        link_offset[0] = SWEEPS_OFFSET;
+        link_freq_start[0] = SWEEPS_FREQ + 32'h0144_0000;
+        link_rate[0] = 32'h0;
+        case_decim = 4;
+    endfunction
+
+    // Run lane 0's next one-frame sweep on the given input, which goes on
+    // 64 samples past the sweep, and wait for its strip to close
+    task automatic sweeps_run(input int kind, input string what);
+        $display("[%0.1f ns] sweeps: %s", $realtime, what);
+        reg_write(REG_IRQ_STATUS, 32'h1);
+        pps_and_samples(kind, SWEEPS_SAMPLES);
+        wait_samples_done();
+        wait_cycles(5000);
+        check_register(lane_register(0, LANE_STATUS), 32'h0, 32'h7, $sformatf("sweeps: LANE_STATUS after the %s", what));
+        check_register(REG_IRQ_STATUS, 32'h1, 32'h1, $sformatf("sweeps: IRQ_STATUS.STRIP of link 0 after the %s", what));
+        check_register(REG_STRIP_COUNT, 32'h1, 32'hFFFF, $sformatf("sweeps: STRIP_COUNT after the %s", what));
+    endtask
+
+    task automatic test_sweeps();
+        int nonzero;
+        power_on_reset();
+        reg_write(REG_DECIM_LOG2, 32'd4);
+        reg_write(REG_FRAMES_PER_STRIP, 32'd1);
+        reg_write(REG_SECONDS, 32'd50);
+        configure_lane(0, 32'd51, SWEEPS_OFFSET, 1, SWEEPS_FREQ, 32'h0);
+        reg_write(lane_register(0, REPEAT_SECONDS), 32'd1);
+        sweeps_tone();
+
+        sweeps_run(SWEEP, "first sweep, with a tone");
+        check_register(lane_register(0, NEXT_START), 32'd52, 32'hFFFF_FFFF, "sweeps: NEXT_START after the first sweep");
+
+        // expect nothing from a zero input
+        sweeps_run(QUIET, "second sweep, on a zero input");
+        spi_frame(SPI_READ, ACCUM_BASE, 512);
+        nonzero = 0;
+        for (int bin = 0; bin < 512; bin++) begin
+            check_count++;
+            if (spi_words[bin] !== 32'h0) begin
+                nonzero++;
+                if (nonzero <= 8) begin
+                    report_error($sformatf("sweeps: accumulator lane 0 bin %0d read 0x%08h after the zero sweep, expected 0",
+                                           bin, spi_words[bin]));
+                end
+            end
+        end
+        $display("[%0.1f ns] sweeps: %0d of 512 accumulator bins nonzero after the zero sweep", $realtime, nonzero);
+        expect_true($sformatf("sweeps: %0d of 512 accumulator bins nonzero after the zero sweep", nonzero), nonzero == 0);
+    endtask
+
+    // ------------------------------------------------------------------
     // Resets
 
     task automatic reset_values_check(input string what);
@@ -2199,6 +2265,7 @@ module caracara_tb;
             "overrun": test_overrun();
             "fe": test_fe();
             "strong": test_strong();
+            "sweeps": test_sweeps();
             default: report_error($sformatf("unknown test '%s'", test_name));
         endcase
         finish_run();
