@@ -49,10 +49,21 @@ module sram_dp256x32 (
     // Act only on the lowest 256 addresses
     assign in_range = bist_valid & ~bist_addr[8];
 
+    // Take the BIST enable at a clock edge, also in reset
+    // The chip reset clears the BIST bus at once, but this enable must not
+    // fall between edges right after a march access. It falls at the first
+    // edge of the reset instead, with the macro idle for a cycle on each side.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            bist_en_q <= 1'b0;
+        end else begin
+            bist_en_q <= bist_en;
+        end
+    end
+
     // Register the BIST bus
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            bist_en_q    <= 1'b0;
             bist_a_men_q <= 1'b0;
             bist_b_men_q <= 1'b0;
             bist_wen_q   <= 1'b0;
@@ -62,7 +73,6 @@ module sram_dp256x32 (
             bist_odd_q   <= 1'b0;
             bist_clear_q <= 1'b0;
         end else begin
-            bist_en_q    <= bist_en;
             bist_a_men_q <= in_range & ~bist_port;
             bist_b_men_q <= in_range & bist_port;
             bist_wen_q   <= in_range & bist_write;

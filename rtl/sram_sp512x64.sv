@@ -39,10 +39,21 @@ module sram_sp512x64 (
     logic        mismatch;
     logic        fail_q;
 
+    // Take the BIST enable at a clock edge, also in reset
+    // The chip reset clears the BIST bus at once, but this enable must not
+    // fall between edges right after a march access. It falls at the first
+    // edge of the reset instead, with the macro idle for a cycle on each side.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            bist_en_q <= 1'b0;
+        end else begin
+            bist_en_q <= bist_en;
+        end
+    end
+
     // Register the BIST bus
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            bist_en_q    <= 1'b0;
             bist_men_q   <= 1'b0;
             bist_wen_q   <= 1'b0;
             bist_ren_q   <= 1'b0;
@@ -51,7 +62,6 @@ module sram_sp512x64 (
             bist_odd_q   <= 1'b0;
             bist_clear_q <= 1'b0;
         end else begin
-            bist_en_q    <= bist_en;
             bist_men_q   <= bist_valid;
             bist_wen_q   <= bist_valid & bist_write;
             bist_ren_q   <= bist_valid & ~bist_write;
