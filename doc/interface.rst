@@ -400,6 +400,10 @@ Requests that meet
      - refused, ``ENABLE`` stays 0
    * - memory-window read during BIST
      - returns 0xBAD0BAD0 and sets ``STATUS.HOST_ERROR``
+   * - datapath reset during BIST
+     - the test runs on. The track-table clear that follows the reset waits
+       for the test to end and is done by the clear after the test, so
+       ``STATUS.TRACK_CLEAR_BUSY`` stays 1 until then
    * - SPI during a datapath reset
      - register and memory-window access work as usual
    * - SPI during a chip reset

@@ -396,6 +396,7 @@ module caracara_core #(
 
     logic                   track_clear_busy;
     logic                   trk_busy;
+    logic                   bist_busy;
     logic                   bist_finished;
     logic [LANES-1:0][16:0] muf;
     logic [LANES-1:0][7:0]  dropped_peaks;
@@ -406,6 +407,7 @@ module caracara_core #(
         .scan_en         (scan_en),
         .track_config    (track_config),
         .clear_request   (bist_finished),
+        .bist_busy       (bist_busy),
         .clear_busy      (track_clear_busy),
         .busy            (trk_busy),
         .close_valid     (close_valid),
@@ -428,7 +430,6 @@ module caracara_core #(
 
     // Memory test
     logic        bist_start;
-    logic        bist_busy;
     logic        bist_en;
     logic        bist_valid;
     logic        bist_write;

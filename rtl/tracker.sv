@@ -6,6 +6,7 @@ module tracker (
     input  logic             scan_en,
     input  logic [19:0]      track_config,
     input  logic             clear_request,
+    input  logic             bist_busy,
     output logic             clear_busy,
     output logic             busy,
     input  logic             close_valid,
@@ -61,11 +62,17 @@ module tracker (
     logic [3:0]  max_miss;
 
     logic stall;
+    logic clear_wait;
     logic advance;
     logic scan_done;
 
+    // Hold a clear that a datapath reset starts during a memory test
+    // The test owns the macros until it ends, and its own clear request then
+    // restarts the pass from row 0.
+    assign clear_wait = (state == CLEAR) && bist_busy;
+
     assign stall   = host_slot_ahead;
-    assign advance = (state != IDLE) && (state != FINISH) && !stall;
+    assign advance = (state != IDLE) && (state != FINISH) && !stall && !clear_wait;
 
     assign close_ready = (state == IDLE) && !clear_request;
     assign busy        = (state != IDLE);
