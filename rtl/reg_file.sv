@@ -178,7 +178,7 @@ module reg_file #(
     assign lane_space   = (command_addr[15:8] == 8'h01) & (command_addr[7:4] <= LANE_LAST) & (command_addr[3:0] <= 4'd8);
     assign acc_space    = (command_addr[15:11] == 5'b00010) & ({2'b00, command_addr[10:9]} <= LANE_LAST);
     assign his_space    = (command_addr[15:11] == 5'b00100) & ({2'b00, command_addr[10:9]} <= LANE_LAST);
-    assign trk_space    = command_addr[15:7] == 9'b0011_0000_0;
+    assign trk_space    = command_addr[15:6] == 10'b0011_0000_00;
     assign memory_space = acc_space | his_space | trk_space;
     assign decode_write = (state == DECODE) & command_write;
     assign decode_read  = (state == DECODE) & ~command_write;
