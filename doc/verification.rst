@@ -120,11 +120,16 @@ Runs
        ``FFT_CYCLES``
      - exit criterion 3, requirement 1 (FFT under 2,600 cycles), R5
    * - ``+test=bist``
-     - A start refused while a lane is enabled (``STATUS.BIST_REFUSED``,
-       W1C), a full run with ``bist_done``, ``bist_fail``, ``BIST_STATUS``,
-       ``STATUS.BIST_BUSY``, the ``BIST_DONE`` interrupt and ``irq``. Window
-       reads during the run give 0xBAD0BAD0 and set ``STATUS.HOST_ERROR``, and
-       a lane enable is refused. The track table reads zero afterwards, and
+     - A 200 ns chip reset in the march, after which every macro check
+       holds and ``BIST_STATUS`` reads 0. A start refused while a lane is
+       enabled (``STATUS.BIST_REFUSED``, W1C), a full run with ``bist_done``,
+       ``bist_fail``, ``BIST_STATUS``, ``STATUS.BIST_BUSY``, the
+       ``BIST_DONE`` interrupt and ``irq``. Window
+       reads during the run give 0xBAD0BAD0 and set ``STATUS.HOST_ERROR``,
+       while reads of 0x3040, 0x3041 and 0x307F give 0 and leave it clear, and
+       a lane enable is refused. A datapath reset in the run is released
+       48 cycles before its end, and its table clear must wait for the test.
+       The track table reads zero afterwards, and
        the ``sweep`` case then gives the model's results (from reset) in a
        partial readout. A refused start leaves the whole register map as it
        was. After each run the accumulator and history windows hold the

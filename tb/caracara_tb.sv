@@ -1351,6 +1351,12 @@ module caracara_tb;
     // 135 cycles before bist_done puts the slot early in the 64-cycle clear.
     localparam longint CLEAR_READ_LEAD = 135;
 
+    // A test ends 10,248 cycles after its start frame. A datapath reset that
+    // is released in the last 64 cycles starts its table clear while the
+    // BIST enable falls, so the release is aimed at 48 cycles before the end.
+    localparam longint BIST_RUN_CYCLES = 10248;
+    localparam longint DATAPATH_RELEASE_LEAD = 48;
+
     task automatic check_march_contents(input string what);
         logic [15:0] address;
         for (int lane = 0; lane < 4; lane++) begin
@@ -1374,8 +1380,21 @@ module caracara_tb;
         longint      start_cycle;
         longint      done_cycle;
         longint      run_cycles;
+        longint      release_cycle;
 
         power_on_reset();
+
+        // reset the chip in the middle of a march
+        $display("[%0.1f ns] bist: chip reset during the march", $realtime);
+        reg_write(REG_BIST_CONTROL, 32'h1);
+        wait_cycles(50);
+        @(posedge clk);
+        #(1.0);
+        chip_reset(200.0);
+        expect_true("bist: bist_done or bist_fail after a chip reset in the march", bist_done === 1'b0 && bist_fail === 1'b0);
+        wait_after_reset();
+        check_register(REG_BIST_STATUS, 32'h0, 32'hFFFF_FFFF, "bist: BIST_STATUS after a chip reset in the march");
+        check_register(REG_STATUS, 32'h0, 32'h3F, "bist: STATUS after a chip reset in the march");
         shadow_reset();
 
         // refuse a start while a lane is enabled
@@ -1406,6 +1425,10 @@ module caracara_tb;
                 start_cycle = spi_end_cycle;
                 check_status_bit(BIST_BUSY, 1'b1, "bist: STATUS.BIST_BUSY while running");
                 check_register(REG_BIST_STATUS, 32'h0, 32'h3, "bist: BIST_STATUS while running");
+                check_register(TRACK_BASE + 16'h0040, 32'h0, 32'hFFFF_FFFF, "bist: unmapped read after the track window");
+                check_register(TRACK_BASE + 16'h0041, 32'h0, 32'hFFFF_FFFF, "bist: unmapped read after the track window");
+                check_register(TRACK_BASE + 16'h007F, 32'h0, 32'hFFFF_FFFF, "bist: unmapped read after the track window");
+                check_status_bit(HOST_ERROR, 1'b0, "bist: STATUS.HOST_ERROR after unmapped reads");
                 check_register(ACCUM_BASE + 16'h0123, BAD_WORD, 32'hFFFF_FFFF, "bist: accumulator read while running");
                 check_register(HISTORY_BASE + 16'h0456, BAD_WORD, 32'hFFFF_FFFF, "bist: history read while running");
                 check_register(TRACK_BASE + 16'h0021, BAD_WORD, 32'hFFFF_FFFF, "bist: track read while running");
@@ -1413,6 +1436,14 @@ module caracara_tb;
                 reg_write(lane_register(0, LANE_CONTROL), 32'h1);
                 check_register(lane_register(0, LANE_CONTROL), 32'h0, 32'h1, "bist: lane enable while running");
                 expect_true("bist: bist_done before the run ended", bist_done === 1'b0);
+
+                // release a datapath reset just before the end
+                reg_write(REG_CONTROL, 32'h1);
+                wait_cycles(start_cycle + BIST_RUN_CYCLES - DATAPATH_RELEASE_LEAD - (spi_end_cycle - spi_start_cycle) -
+                            cycle());
+                $display("[%0.1f ns] bist: release the datapath reset near the end", $realtime);
+                reg_write(REG_CONTROL, 32'h0);
+                release_cycle = spi_end_cycle;
             end
             for (int count = 0; count < 300 && bist_done !== 1'b1; count++) begin
                 wait_cycles(100);
@@ -1422,6 +1453,9 @@ module caracara_tb;
         if (bist_done === 1'b1) begin
             $display("[%0.1f ns] bist: done after %0d cycles", $realtime, done_cycle - start_cycle);
             $display("FIGURE bist_cycles %0d", done_cycle - start_cycle);
+            expect_true($sformatf("bist: the datapath reset was released %0d cycles before bist_done, not in the last 64",
+                                  done_cycle - release_cycle),
+                        done_cycle > release_cycle && done_cycle - release_cycle < 64);
         end
         wait_cycles(8);
         expect_true("bist: bist_fail is set", bist_fail === 1'b0);
