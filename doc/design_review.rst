@@ -168,7 +168,8 @@ the plan against the requirements.
        frames at each gain, while the three-cycle hold assertion still passes.
      - moderate
      - ``FE_CONTROL`` is staged. Each running link pauses at its strip close,
-       the change is applied once all have paused, and the links resume.
+       the change is applied once all have paused, and the links resume at
+       their first frame begun after the change.
      - bench run ``test=fe``
    * - S5
      - Soft reset was said to spare the register file, while the lane

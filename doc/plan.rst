@@ -417,9 +417,21 @@ counted in ``PAUSED_FRAMES``. A frame with the ``FIRST`` flag that arrives then
 is discarded and counted too, but it still sets ``STRIP_COUNT`` to 0 and ends
 the strip that the link left open. When every link whose sweep runs has closed
 its strip (an idle link counts as closed), the staged value reaches ``fe_band``
-and ``fe_atten`` at the next divide-by-four enable, and the links resume with a
-new strip at their next frame. ``irq`` is also updated only at that enable, so
-every one of these outputs holds each value for at least four ``clk`` cycles.
+and ``fe_atten`` at the next divide-by-four enable. ``irq`` is also updated only
+at that enable, so every one of these outputs holds each value for at least four
+``clk`` cycles.
+
+The links then resume with a new strip at their first frame begun after the
+pins moved. Frames begun earlier, whether queued, being loaded or still being
+acquired, are discarded and counted in ``PAUSED_FRAMES`` as well. Frame f of a
+sweep is taken to begin when its lane delivers sample 509 of frame f - 1, or at
+the sweep start for frame 0. Sample 0 of frame f reaches back to ADC sample
+(512 f - 1) x 2^D of the sweep, and sample 509 of frame f - 1 leaves the lane
+at least 2^(D+1) - 2 D - 10 cycles before that sample arrives, so the first
+frame of a resumed strip holds only samples captured after the change. The
+change counts as lasting 16 ``clk`` cycles after the pins move, which covers
+the ADC FIFO latency of a sweep that starts just then. A change that falls
+shortly before a frame begins can therefore pause one frame more.
 
 Tracker
 ~~~~~~~

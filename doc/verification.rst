@@ -188,10 +188,14 @@ Runs
      - R6
    * - ``+test=fe``
      - Two links 2.5 frames apart at ``DECIM_LOG2`` = 4 with four frames a
-       strip. A change staged while both links are inside a strip, rewritten
-       while pending, reaches the pins only after the second link closes its
-       strip. The run checks ``FE_PENDING``, ``FE_APPLIED``, ``PAUSED_FRAMES``
-       (two frames of link 0) and ``STRIP_COUNT``. A change with one link idle
+       strip, on an input that is a DC level at attenuator 0 and zero at any
+       other setting. A change staged while both links are inside a strip,
+       rewritten while pending, reaches the pins only after the second link
+       closes its strip. The run checks ``FE_PENDING``, ``FE_APPLIED``,
+       ``PAUSED_FRAMES`` (three frames of link 0, the last begun before the pins
+       moved) and ``STRIP_COUNT``. Link 0's resumed strip must start at a frame
+       whose first CIC input sample follows the change, and its history must
+       be zero in bins 384 to 511, around the DC beat. A change with one link idle
        waits for the other link's last close, and one with no link running
        applies at once. A sweep of 4,097 frames is still active at frame 1
        after its first frame and stops when its enable is cleared. A start

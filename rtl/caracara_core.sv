@@ -222,8 +222,10 @@ module caracara_core #(
     logic [15:0] q_frame;
     logic        q_first;
     logic        q_last;
+    logic        q_stale;
     logic        q_pop;
     logic        writer_busy;
+    logic        fe_changing;
     logic [LANES-1:0][7:0] lost_frames;
 
     sample_writer u_sample_writer (
@@ -236,6 +238,7 @@ module caracara_core #(
         .in_last      (dec_last_frame),
         .sweep_start  (sweep_start),
         .sweep_abort  (sweep_abort),
+        .fe_changing  (fe_changing),
         .load_active  (load_active),
         .load_lane    (load_lane),
         .load_addr    (load_addr),
@@ -251,6 +254,7 @@ module caracara_core #(
         .q_frame      (q_frame),
         .q_first      (q_first),
         .q_last       (q_last),
+        .q_stale      (q_stale),
         .q_pop        (q_pop),
         .overrun      (lane_overrun),
         .lost_frames  (lost_frames),
@@ -265,6 +269,7 @@ module caracara_core #(
     logic [1:0]  det_lane;
     logic        det_first;
     logic        det_last;
+    logic        det_stale;
     logic        det_done;
     logic        loader_busy;
     logic [15:0] fft_cycles;
@@ -278,6 +283,7 @@ module caracara_core #(
         .q_frame      (q_frame),
         .q_first      (q_first),
         .q_last       (q_last),
+        .q_stale      (q_stale),
         .q_pop        (q_pop),
         .write_next   (smp_write_next),
         .load_active  (load_active),
@@ -297,6 +303,7 @@ module caracara_core #(
         .det_lane     (det_lane),
         .det_first    (det_first),
         .det_last     (det_last),
+        .det_stale    (det_stale),
         .det_done     (det_done),
         .busy         (loader_busy)
     );
@@ -361,6 +368,7 @@ module caracara_core #(
         .lane            (det_lane),
         .first           (det_first),
         .last            (det_last),
+        .stale           (det_stale),
         .done            (det_done),
         .busy            (det_busy),
         .frames_per_strip(frames_per_strip),
@@ -386,6 +394,7 @@ module caracara_core #(
         .fe_wdata        (reg_wdata[3:0]),
         .quarter_en      (quarter_en),
         .fe_pending      (fe_pending),
+        .fe_changing     (fe_changing),
         .fe_applied      (fe_applied),
         .fe_band         (fe_band),
         .fe_atten        (fe_atten),

@@ -9,6 +9,7 @@ module detector (
     input  logic [1:0]       lane,
     input  logic             first,
     input  logic             last,
+    input  logic             stale,
     output logic             done,
     output logic             busy,
     input  logic [7:0]       frames_per_strip,
@@ -34,6 +35,7 @@ module detector (
     input  logic [3:0]       fe_wdata,
     input  logic             quarter_en,
     output logic             fe_pending,
+    output logic             fe_changing,
     output logic [3:0]       fe_applied,
     output logic [1:0]       fe_band,
     output logic [1:0]       fe_atten,
@@ -62,6 +64,7 @@ module detector (
     logic [1:0]             link;
     logic                   first_q;
     logic                   last_q;
+    logic                   stale_q;
     logic                   write_mode;
     logic                   close_pass;
     logic [9:0]             step;
@@ -80,11 +83,12 @@ module detector (
 
     // Decide what the frame does
     // A pending front-end change holds back every new strip, including one
-    // that a FIRST frame would start, so no strip spans two settings.
+    // that a FIRST frame would start, and so does a frame begun before the
+    // last change, so no strip spans two settings.
     assign count_now  = frame_count[link];
     assign strip_open = !first_q && (count_now != 8'd0);
     assign count_next = strip_open ? count_now + 8'd1 : 8'd1;
-    assign discard    = fe_pending && !strip_open;
+    assign discard    = (fe_pending || stale_q) && !strip_open;
     assign closes     = last_q || (count_next >= frames_per_strip);
 
     // A host slot freezes the pass for one cycle. Read data that was in
@@ -110,6 +114,7 @@ module detector (
             link          <= '0;
             first_q       <= 1'b0;
             last_q        <= 1'b0;
+            stale_q       <= 1'b0;
             write_mode    <= 1'b0;
             close_pass    <= 1'b0;
             step          <= '0;
@@ -125,6 +130,7 @@ module detector (
                         link    <= lane;
                         first_q <= first;
                         last_q  <= last;
+                        stale_q <= stale;
                         state   <= DECIDE;
                     end
                 end
@@ -225,6 +231,26 @@ module detector (
     end
 
     assign fe_applied = {fe_atten, fe_band};
+
+    // Flag the change to the sample writer
+    // The flag stays up for 16 cycles after the pins move, longer than an ADC
+    // sample takes from its capture through the FIFO to a lane, so a sweep
+    // that starts on a sample captured before the change is marked too.
+    logic [3:0] fe_settle;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            fe_settle   <= '0;
+            fe_changing <= 1'b0;
+        end else begin
+            if (fe_apply) begin
+                fe_settle <= 4'd15;
+            end else if (fe_settle != 4'd0) begin
+                fe_settle <= fe_settle - 4'd1;
+            end
+            fe_changing <= fe_apply || (fe_settle != 4'd0);
+        end
+    end
 
     // Gate the datapath outside a pass
     logic datapath_clk;

@@ -11,6 +11,7 @@ module fft_loader (
     /* verilator lint_on UNUSEDSIGNAL */
     input  logic             q_first,
     input  logic             q_last,
+    input  logic             q_stale,
     output logic             q_pop,
     input  logic [1:0]       write_next,
     output logic             load_active,
@@ -30,6 +31,7 @@ module fft_loader (
     output logic [1:0]       det_lane,
     output logic             det_first,
     output logic             det_last,
+    output logic             det_stale,
     input  logic             det_done,
     output logic             busy
 );
@@ -77,6 +79,7 @@ module fft_loader (
             det_lane     <= '0;
             det_first    <= 1'b0;
             det_last     <= 1'b0;
+            det_stale    <= 1'b0;
             fft_start    <= 1'b0;
             det_start    <= 1'b0;
         end else begin
@@ -93,6 +96,7 @@ module fft_loader (
                         det_lane    <= q_lane;
                         det_first   <= q_first;
                         det_last    <= q_last;
+                        det_stale   <= q_stale;
                     end
                 end
                 COPY: begin

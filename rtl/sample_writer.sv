@@ -12,6 +12,7 @@ module sample_writer #(
     input  logic [LANES-1:0]        in_last,
     input  logic [LANES-1:0]        sweep_start,
     input  logic [LANES-1:0]        sweep_abort,
+    input  logic                    fe_changing,
     input  logic                    load_active,
     input  logic [1:0]              load_lane,
     input  logic [9:0]              load_addr,
@@ -27,6 +28,7 @@ module sample_writer #(
     output logic [15:0]             q_frame,
     output logic                    q_first,
     output logic                    q_last,
+    output logic                    q_stale,
     input  logic                    q_pop,
     output logic [LANES-1:0]        overrun,
     output logic [LANES-1:0][7:0]   lost_frames,
@@ -36,11 +38,17 @@ module sample_writer #(
     localparam int QUEUE_DEPTH = 4;
     localparam logic [8:0] LAST_INDEX = 9'd511;
 
+    // A lane delivers sample 509 of a frame 2^D + 1 ADC samples, less its own
+    // latency, ahead of the first sample that the CIC takes into sample 0 of
+    // the next frame, so that delivery is taken as the next frame's start.
+    localparam logic [8:0] BEGIN_INDEX = 9'd509;
+
     typedef struct packed {
         logic [1:0]  lane;
         logic [15:0] frame;
         logic        first;
         logic        last;
+        logic        stale;
     } queue_entry_t;
 
     // Pending queue per lane, the head is the oldest
@@ -64,6 +72,9 @@ module sample_writer #(
     logic [LANES-1:0][15:0]  complete_frame;
     logic [LANES-1:0]        complete_first;
     logic [LANES-1:0]        complete_last;
+    logic [LANES-1:0]        complete_stale;
+    logic [LANES-1:0]        frame_stale;
+    logic [LANES-1:0]        next_stale;
     logic [LANES-1:0]        lost_next;
     logic [LANES-1:0]        overrun_event;
     logic [LANES-1:0]        capture;
@@ -123,6 +134,7 @@ module sample_writer #(
         push_entry.frame = complete_frame[grant_lane];
         push_entry.first = complete_first[grant_lane];
         push_entry.last  = complete_last[grant_lane];
+        push_entry.stale = complete_stale[grant_lane];
     end
 
     // Update the pending queues
@@ -238,6 +250,9 @@ module sample_writer #(
             complete_frame <= '0;
             complete_first <= '0;
             complete_last  <= '0;
+            complete_stale <= '0;
+            frame_stale    <= '0;
+            next_stale     <= '0;
             overrun        <= '0;
             lost_frames    <= '0;
         end else begin
@@ -257,10 +272,28 @@ module sample_writer #(
                     first_armed[lane] <= 1'b0;
                 end
 
+                // Mark the frames begun before a front-end change
+                // A lost frame hands on its own mark, which is never clearer
+                // than that of the frame after it.
+                if (fe_changing) begin
+                    frame_stale[lane] <= 1'b1;
+                end else if (sweep_start[lane]) begin
+                    frame_stale[lane] <= 1'b0;
+                end else if (capture[lane]) begin
+                    frame_stale[lane] <= next_stale[lane];
+                end
+
+                if (fe_changing) begin
+                    next_stale[lane] <= 1'b1;
+                end else if (in_valid[lane] & (in_index[lane] == BEGIN_INDEX)) begin
+                    next_stale[lane] <= 1'b0;
+                end
+
                 if (capture[lane]) begin
                     complete_frame[lane] <= in_frame[lane];
                     complete_first[lane] <= first_armed[lane];
                     complete_last[lane]  <= in_last[lane];
+                    complete_stale[lane] <= frame_stale[lane] | fe_changing;
                 end
 
                 if (overrun_event[lane] & (lost_frames[lane] != 8'hff)) begin
@@ -356,6 +389,7 @@ module sample_writer #(
     assign q_frame = queue[0].frame;
     assign q_first = queue[0].first;
     assign q_last  = queue[0].last;
+    assign q_stale = queue[0].stale;
 
     assign busy = q_valid | (|held) | (|head_valid) | (|write_next) | (|write_valid);
 

@@ -70,6 +70,7 @@ module caracara_tb;
     localparam int SWEEP     = 1;
     localparam int RANDOM    = 2;
     localparam int OVERRANGE = 3;
+    localparam int FRONT_END = 4;
 
     localparam real PI = 3.14159265358979323846;
 
@@ -796,6 +797,12 @@ module caracara_tb;
             OVERRANGE: begin
                 data = 14'h1FFF;
                 overrange = 1'b1;
+            end
+            // Pass a DC level at attenuator 0 and mute it at any other setting
+            FRONT_END: begin
+                if (fe_atten == 2'd0) begin
+                    data = 14'd4000;
+                end
             end
             default: begin
             end
@@ -1773,6 +1780,9 @@ module caracara_tb;
         logic [31:0] seconds;
         logic [31:0] lane_status;
         longint      close_cycle;
+        logic [31:0] paused;
+        int          resumed_frame;
+        longint      resumed_cycle;
 
         power_on_reset();
         fork
@@ -1785,7 +1795,7 @@ module caracara_tb;
         // start link 1 2.5 frames behind link 0
         configure_lane(0, seconds + 1, 0, 14, 32'h0200_0000, 32'h0);
         configure_lane(1, seconds + 1, 5 * FE_FRAME / 2, 8, 32'h0300_0000, 32'h0);
-        pps_and_samples(QUIET, 14 * FE_FRAME + 256);
+        pps_and_samples(FRONT_END, 14 * FE_FRAME + 256);
 
         // stage a change while both links are inside a strip
         wait_samples(FE_FRAME * 785 / 100);
@@ -1834,8 +1844,21 @@ module caracara_tb;
         check_register(REG_FE_APPLIED, 32'hC, 32'hF, "fe: FE_APPLIED with every link idle");
         expect_true("fe: pins do not show the third value", fe_change_count == 3 && {fe_atten, fe_band} == 4'hC);
 
-        // count the paused frames 8 and 9 of link 0
-        check_register(REG_PAUSED_FRAMES, 32'h0000_0002, 32'hFFFF_FFFF, "fe: PAUSED_FRAMES");
+        // count the paused frames 8 to 10 of link 0, frame 10 begun before the pins moved
+        check_register(REG_PAUSED_FRAMES, 32'h0000_0003, 32'hFFFF_FFFF, "fe: PAUSED_FRAMES");
+        reg_read(REG_PAUSED_FRAMES, paused);
+        resumed_frame = 8 + int'(paused[7:0]);
+        resumed_cycle = sample_cycle((512 * resumed_frame - 1) * 16);
+        expect_true($sformatf("fe: link 0 resumed at frame %0d, whose CIC input starts %0d cycles after the first change",
+                              resumed_frame, resumed_cycle - fe_change_cycle[0]),
+                    resumed_cycle > fe_change_cycle[0]);
+
+        // expect the muted input alone in the resumed strip, with the DC beat near bin 448
+        spi_frame(SPI_READ, HISTORY_BASE + 16'h0100 + 16'd96, 32);
+        for (int word = 0; word < 32; word++) begin
+            expect_bits($sformatf("fe: history link 0 slot 2 bins %0d to %0d", 384 + 4 * word, 387 + 4 * word),
+                        spi_words[word], 32'h0, 32'hFFFF_FFFF);
+        end
         check_register(REG_STRIP_COUNT, 32'd3, 32'hFFFF, "fe: STRIP_COUNT of link 0");
         check_register(REG_STRIP_COUNT + 16'd1, 32'd2, 32'hFFFF, "fe: STRIP_COUNT of link 1");
         check_register(REG_LOST_FRAMES, 32'h0, 32'hFFFF_FFFF, "fe: LOST_FRAMES");
