@@ -341,7 +341,16 @@ proc legalise_eco_cells { label } {
     }
   }
   puts "Cells added or resized by the $label: $moved"
-  detailed_placement
+
+  # Widen the search where the default window is full
+  # Shift hold delays land on the scan-enable pins of dense register groups,
+  # and in one trial run 12 of 1,419 cells found no site within the default
+  # 500 sites and 100 rows (DPL-0036), so a second pass looks three times as
+  # far for the cells that are left.
+  if { [catch { detailed_placement } message] } {
+    puts "Legalisation of the $label within the default window failed: $message"
+    detailed_placement -max_displacement {720 1134}
+  }
   foreach inst $fixed {
     $inst setPlacementStatus PLACED
   }
