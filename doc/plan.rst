@@ -436,7 +436,8 @@ at least 2^(D+1) - 2 D - 10 cycles before that sample arrives, so the first
 frame of a resumed strip holds only samples captured after the change. The
 change counts as lasting 16 ``clk`` cycles after the pins move, which covers
 the ADC FIFO latency of a sweep that starts just then. A change that falls
-shortly before a frame begins can therefore pause one frame more.
+shortly before a frame begins can therefore pause one frame more. A change
+still staged at a datapath reset is applied, because every link is then idle.
 
 Tracker
 ~~~~~~~
@@ -488,8 +489,9 @@ first strip of a sweep (strip 0) clears the link's eight entries and its
 ``MUF`` before its peaks are associated.
 
 The tracker clears the whole table and every link's ``MUF`` in a 64-cycle pass
-after chip reset, after each datapath reset and after each BIST run. Lane enables are refused until
-that pass has finished.
+after chip reset, after each datapath reset and after each BIST run. A pass
+that a datapath reset starts while a memory test runs waits for the pass
+after the test. Lane enables are refused until that pass has finished.
 
 Memories
 --------
