@@ -254,6 +254,27 @@ Release 1.1 (run ``clean-07``) is the first whole run with the run
 general draw. Run ``bench-02`` had given the clean-07 figures for the RTL
 checks at commit 278eab9, and 22 of 22 on ``clean-06``'s netlists.
 
+Known weaknesses
+----------------
+
+These were found by probes outside the bench and are not mended or not
+tested:
+
+* A tone in the first sweep after a chip reset gave 0x34 in accumulator
+  bin 0 of lane 0, where a later sweep with the same tone and the reference
+  model both give 0x2A5, and bins 1 to 10 agree. The cause has not been
+  found. No bench run compares a lane's first frame after a chip reset with
+  the model, and the ``sweeps`` run checks only that a zero-input sweep after
+  a completed one reads 0 in every bin.
+* The ``fe`` run changes the front end in the middle of a frame. A change
+  within a few samples of a frame boundary, where only the CIC's reach into
+  earlier samples would mix two settings, and a change just before a sweep
+  starts are not simulated.
+* After a table clear that waited for a memory test, the tracker writes
+  zeros to row 0 once more in the cycle of the clear request at the end of
+  the test, two cycles after the BIST enable has fallen. The macro check
+  allows it, and the row is cleared again by the pass.
+
 Coverage
 --------
 
