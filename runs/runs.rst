@@ -413,3 +413,12 @@ tree, clocks are ideal and parasitics are estimated from placement.
      - 0
      - 0; DRC not run
      - n/a
+   * - ``gate-01``
+     - 55e0d90
+     - trial of the ``scan_out`` gates in the main flow on the unrepaired RTL: routed, then the timing ECO stopped on DPL-0036; the stage passed again at 453e415 with the wider legalisation; figures at global route
+     - -0.252
+     - -0.852
+     - -0.127
+     - 0
+     - 0 router violations
+     - 1.107 after the ECO
