@@ -102,14 +102,14 @@ the plan against the requirements.
      - Die = core + 2 x (70 + 70 + 180 + about 60) um, about 2,525 um.
      - the floorplan stage, and ``placement`` and ``drc`` in the full run
    * - R10
-     - ``cells = 62000`` allows 93,000 synthesised cells, three times the
-       estimate.
+     - The unit table's multipliers and CIC state already exceed the size
+       limit of 1.5 times the planned 31,000 cells (46,500 logic cells).
      - moderate
-     - None. The limit is a ceiling at twice the plan, because synthesis
-       settings alone move the count by half. Run synth-01 counted 55,331
-       logic cells without buffers, far above the estimate.
-     - run synth-01, and the count of run clean-03 in *Caracara-CSR
-       specification*, section Size
+     - None that keeps four lanes. Run synth-01 counted 55,331 logic cells
+       without buffers, and area-driven mapping is in use. The miss is listed
+       with its figure, and the die grows to 2,640 um square.
+     - ``size`` in the full run, and the count of run clean-09 in
+       *Caracara-CSR specification*, section Size
    * - R11
      - ``sg13g2_IOPadOut16mA`` states ``max_capacitance`` 2.095 pF at the slow
        corner, so every output pad fails against the 10 pF board load.

@@ -590,11 +590,13 @@ pad's core pin and legalised with the other cells.
 Size
 ----
 
-The plan estimates the design at about 31,000 cells, and the size limit is
-set at twice that. The synthesised netlist of the current RTL (run clean-03,
-commit d7a70e1) holds the cells below, counted by cell name. The 64 pads and
-the nine macros are left out. Buffers are the ``sg13g2_buf`` and
-``sg13g2_dlygate`` cells, and ties are ``sg13g2_tiehi`` and ``sg13g2_tielo``.
+The plan estimates the design at about 31,000 cells. The specification's
+size limit is 1.5 times that in logic cells, buffers and ties aside, which
+is 46,500. The synthesised netlist of the current RTL (run clean-09, commit
+453e415) holds the cells below, counted by cell name, and misses the limit
+by 9,308 cells. The 64 pads and the nine macros are left out. Buffers are
+the ``sg13g2_buf`` and ``sg13g2_dlygate`` cells, and ties are
+``sg13g2_tiehi`` and ``sg13g2_tielo``.
 
 .. list-table::
    :header-rows: 1
@@ -602,16 +604,18 @@ the nine macros are left out. Buffers are the ``sg13g2_buf`` and
    * - Standard cells
      - Count
    * - logic cells without buffers and ties
-     - 55,194
+     - 55,808 (limit 46,500)
    * - logic cells with buffers and ties
-     - 114,766
+     - 115,797
    * - flip-flops (``sg13g2_dfrbpq_1``)
-     - 7,823
+     - 7,848
 
 The count is far above the estimate, mainly because of the lanes' CIC state
-and multipliers and the FFT's multipliers (run synth-01). ``LANES`` stays at 4
-all the same. The requirements call for four links, and three lanes would
-still give about 48,000 cells.
+and multipliers and the FFT's multipliers (run synth-01), and synthesis
+already maps for area. ``LANES`` stays at 4 all the same. The requirements
+call for four links, and three lanes would still give about 48,000 cells.
+The cost is die area: at 56% utilisation the die is 2,640 um square instead
+of the planned 2,525 um (section Floorplan), 0.59 mm2 or 9.3% more.
 
 Floorplan
 ---------
