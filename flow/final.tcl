@@ -2,7 +2,7 @@
 
 source $::env(CARACARA_ROOT)/flow/common.tcl
 set ::clock_tree_built 1
-load_stage 6_7_hold.odb
+load_stage 6_8_setup.odb
 
 # Write the database and the DEF
 write_stage 6_final.odb

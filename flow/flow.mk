@@ -38,7 +38,7 @@ OPENROAD = $(STAGE_ENV) openroad -no_init -threads $(NUM_CORES) -exit
 
 .DELETE_ON_ERROR:
 
-.PHONY: synth floorplan scan pdn global chains place cts shift route eco hold final report gds picture check_floorplan clean_flow
+.PHONY: synth floorplan scan pdn global chains place cts shift route eco hold setup final report gds picture check_floorplan clean_flow
 
 synth: $(NETLIST)
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
@@ -52,6 +52,7 @@ shift: $(FLOW_BUILD)/6_3_shift.odb
 route: $(FLOW_BUILD)/6_5_route.odb
 eco: $(FLOW_BUILD)/6_6_eco.odb
 hold: $(FLOW_BUILD)/6_7_hold.odb
+setup: $(FLOW_BUILD)/6_8_setup.odb
 final: $(FLOW_BUILD)/6_final.odb
 report: $(FLOW_BUILD)/6_final_timing_func.rpt
 gds: $(FLOW_BUILD)/6_final.gds
@@ -132,10 +133,14 @@ $(FLOW_BUILD)/%_slow.spef: $(FLOW_BUILD)/%.odb $(CARACARA_ROOT)/flow/extract.tcl
 	$(call extract_corners,$*)
 
 # Shift hold endpoints, read with the shift constraints for each ECO round
+# The setup round lists its endpoints with a wider margin (see
+# flow/eco_setup.tcl).
+SHIFT_MARGIN_6_7_hold = 0.10
 $(FLOW_BUILD)/%_shift_hold.txt: $(FLOW_BUILD)/%_slow.spef \
                                 $(CARACARA_ROOT)/flow/shift_endpoints.tcl $(CARACARA_ROOT)/constraints/shift.sdc
 	@echo Running $*_shift_endpoints
-	@ECO_IN=$* $(OPENROAD) -log $(FLOW_BUILD)/$*_shift_endpoints.log $(CARACARA_ROOT)/flow/shift_endpoints.tcl
+	@ECO_IN=$* SHIFT_MARGIN=$(or $(SHIFT_MARGIN_$*),0.05) $(OPENROAD) -log $(FLOW_BUILD)/$*_shift_endpoints.log \
+	  $(CARACARA_ROOT)/flow/shift_endpoints.tcl
 
 $(FLOW_BUILD)/6_6_eco.odb: $(FLOW_BUILD)/6_5_route.odb $(FLOW_BUILD)/6_5_route_slow.spef \
                            $(FLOW_BUILD)/6_5_route_shift_hold.txt $(CARACARA_ROOT)/flow/eco.tcl
@@ -148,7 +153,13 @@ $(FLOW_BUILD)/6_7_hold.odb: $(FLOW_BUILD)/6_6_eco.odb $(FLOW_BUILD)/6_6_eco_slow
 	@echo Running 6_hold
 	@$(OPENROAD) -log $(FLOW_BUILD)/6_7_hold.log $(CARACARA_ROOT)/flow/eco_hold.tcl
 
-$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/6_7_hold.odb $(CARACARA_ROOT)/flow/final.tcl
+# Setup round on the hold stage's extraction
+$(FLOW_BUILD)/6_8_setup.odb: $(FLOW_BUILD)/6_7_hold.odb $(FLOW_BUILD)/6_7_hold_slow.spef \
+                             $(FLOW_BUILD)/6_7_hold_shift_hold.txt $(CARACARA_ROOT)/flow/eco_setup.tcl
+	@echo Running 6_setup
+	@$(OPENROAD) -log $(FLOW_BUILD)/6_8_setup.log $(CARACARA_ROOT)/flow/eco_setup.tcl
+
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/6_8_setup.odb $(CARACARA_ROOT)/flow/final.tcl
 	@echo Running 6_final
 	@$(OPENROAD) -log $(FLOW_BUILD)/6_final.log $(CARACARA_ROOT)/flow/final.tcl
 

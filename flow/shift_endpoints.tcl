@@ -15,10 +15,10 @@ report_worst_slack -min -digits 3
 
 # List every register input under the hold margin at either corner
 # Each line gives the pin and its worst hold slack in ns.
-set margin 0.05
+set margin [expr {[info exists ::env(SHIFT_MARGIN)] ? $::env(SHIFT_MARGIN) : 0.05}]
 set slacks [dict create]
 foreach corner $::env(CORNERS) {
-  set paths [find_timing_paths -path_delay min -corner $corner -group_path_count 1000 \
+  set paths [find_timing_paths -path_delay min -corner $corner -group_path_count 100000 \
     -endpoint_path_count 1 -slack_max $margin]
   foreach path $paths {
     set pin [get_full_name [get_property $path endpoint]]

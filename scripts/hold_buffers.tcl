@@ -19,7 +19,8 @@ set dbu [$block getDefUnits]
 # Every cell that a hold repair inserts has a name that starts with hold,
 # whatever stage added it: hold<N> from the resizer's repair (placement, clock
 # tree, shift and routed stages), hold_shift_<N> and hold_shift_eco_<N> from
-# the shift-mode delays of the routed stages, and hold_branch_<N> from the
+# the shift-mode delays of the routed stages (hold_shift_setup_<N> in the
+# setup round), and hold_branch_<N> from the
 # branch delays of the hold stage. Fill, decap, tap and antenna cells are no
 # logic and are left out.
 set cell_area 0.0

@@ -1,0 +1,92 @@
+# Caracara-CSR setup ECO on the routed database
+
+source $::env(CARACARA_ROOT)/flow/common.tcl
+set ::clock_tree_built 1
+load_stage 6_7_hold.odb
+set block [ord::get_db_block]
+
+# Read the extracted parasitics of each corner
+read_spef -corner slow $::env(FLOW_BUILD)/6_7_hold_slow.spef
+read_spef -corner fast $::env(FLOW_BUILD)/6_7_hold_fast.spef
+
+# Estimate the nets that the ECO changes from their placement
+est::set_parasitics_src placement
+puts "Before the setup ECO"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+write_paths 6_8_setup_paths_before.rpt
+
+# Record every net and every cell's master before the edits
+record_eco_start
+
+# Open the routed design for edits
+remove_fillers
+global_route -start_incremental
+
+# Delay the inputs that miss hold in shift by the wider margin
+# In run clean-09 sign-off read up to 0.082 ns less shift hold slack at the
+# fast corner than the flow's extraction on 28 scan-enable pins, which the
+# hold stage had left at its 0.05 ns margin. This round lists the pins under
+# 0.10 ns and gives each the smallest delay cell that covers the rest, where
+# the functional setup slack keeps 0.4 ns beside the cell's slow delay, the
+# SRAM budget, so that no macro path is checked apart.
+set delay_cells {
+  sg13g2_buf_1         {gain 0.06 late 0.22}
+  sg13g2_dlygate4sd1_1 {gain 0.11 late 0.36}
+  sg13g2_dlygate4sd2_1 {gain 0.15 late 0.45}
+  sg13g2_dlygate4sd3_1 {gain 0.27 late 0.80}
+}
+set shift_margin 0.10
+set shift_list $::env(FLOW_BUILD)/6_7_hold_shift_hold.txt
+set file [open $shift_list]
+set shift_lines [split [string trim [read $file]] "\n"]
+close $file
+set shift_delays 0
+foreach line $shift_lines {
+  if { $line eq "" } continue
+  if { ![regexp {^(\S+) (-?[0-9.]+)$} $line -> name slack] } {
+    error "$shift_list: unparsed line '$line'"
+  }
+  set pin [get_pins -quiet $name]
+  if { $pin eq "" } {
+    puts "Shift hold: $name is a port, left to the port budget"
+    continue
+  }
+  set needed [expr {$shift_margin - $slack}]
+  foreach {cell figures} $delay_cells {
+    if { [dict get $figures gain] >= $needed } break
+  }
+  set setup [get_property $pin slack_max]
+  if { [string is double -strict $setup] && $setup < [dict get $delay_cells $cell late] + 0.4 } {
+    puts [format "Shift hold: %s needs %.3f ns, left with %.3f ns of setup" $name $needed $setup]
+    continue
+  }
+  set cell_name hold_shift_setup_$shift_delays
+  buffer_loads $cell $cell_name ${cell_name}_net [list [sta::sta_to_db_pin $pin]]
+  incr shift_delays
+}
+puts "Shift hold delay cells: $shift_delays of [llength $shift_lines] pins"
+
+# Size up the cells of the paths under the setup margin
+# The hold stage reroutes its own nets, and in run clean-09 that left the
+# detector's strip counter at -0.085 ns on this extraction, as sign-off read
+# it, with the long path through a 32-bit increment. Only sizing
+# and swapping run here, because unbuffering would take out hold buffers and
+# new buffers would add nets to route. The margin covers the rerouted nets,
+# as in the timing ECO.
+repair_timing -setup -setup_margin 0.15 -sequence "sizeup,swap"
+
+# Restore hold where a faster cell took it
+repair_timing -hold -hold_margin $::routed_hold_margin -setup_margin 0.05
+
+# Legalise only what this ECO resized or added, and time it again
+legalise_eco_cells "setup ECO"
+puts "Nets estimated again after legalisation: [estimate_eco_nets]"
+puts "After the setup edits, legalised, on the estimate"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+
+# Route the changed nets again, fill and write
+finish_eco "Setup ECO" 6_8_setup
