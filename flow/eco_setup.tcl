@@ -25,12 +25,13 @@ remove_fillers
 global_route -start_incremental
 
 # Delay the inputs that miss hold in shift by the wider margin
-# In run clean-09 sign-off read up to 0.082 ns less shift hold slack at the
-# fast corner than the flow's extraction on 28 scan-enable pins, which the
-# hold stage had left at its 0.05 ns margin. This round lists the pins under
-# 0.10 ns and gives each the smallest delay cell that covers the rest, where
-# the functional setup slack keeps 0.4 ns beside the cell's slow delay, the
-# SRAM budget, so that no macro path is checked apart.
+# The hold stage picks its shift delays on its own estimate, and in run
+# clean-09 its reroute left 28 scan-enable pins at -0.032 ns at the fast
+# corner on this extraction, as sign-off read them. This round lists the
+# pins under 0.10 ns, so that its own reroute keeps them above 0, and gives
+# each the smallest delay cell that covers the rest, where the functional
+# setup slack keeps 0.4 ns beside the cell's slow delay, the SRAM budget, so
+# that no macro path is checked apart.
 set delay_cells {
   sg13g2_buf_1         {gain 0.06 late 0.22}
   sg13g2_dlygate4sd1_1 {gain 0.11 late 0.36}
