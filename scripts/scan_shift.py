@@ -73,8 +73,20 @@ def trace_chains(instances):
         return instances[pad][1][pin]
 
     # An AND gate with test_mode on its other input passes the chain in
-    # test mode, as the gates ahead of the scan_out pads do from release 1.2
-    test_mode_net = pad_net("u_pad_test_mode", "p2c")
+    # test mode, as the gates ahead of the scan_out pads do. Placement
+    # repair buffers the test_mode net, so every net that buffers drive
+    # from the pad counts as test_mode.
+    test_mode_nets = set()
+    pending = [pad_net("u_pad_test_mode", "p2c")]
+    while pending:
+        net = pending.pop()
+        if net in test_mode_nets:
+            continue
+        test_mode_nets.add(net)
+        for name, pin in loads[net]:
+            master, pins = instances[name]
+            if is_buffer(master) and pin == "A" and pins.get("X"):
+                pending.append(pins["X"])
 
     def next_elements(net, inverted, chain):
         found = []
@@ -92,7 +104,7 @@ def trace_chains(instances):
                 elif is_inverter(master) and pin == "A":
                     pending.append((pins.get("Y", ""), not inverted))
                 elif master.startswith("sg13g2_and2_") and pin in ("A", "B") \
-                        and pins.get("B" if pin == "A" else "A") == test_mode_net:
+                        and pins.get("B" if pin == "A" else "A") in test_mode_nets:
                     pending.append((pins.get("X", ""), inverted))
                 elif (is_scan_flop(master) and pin == "SCD") or (is_lockup(master) and pin == "D"):
                     found.append((name, inverted))
