@@ -422,3 +422,12 @@ tree, clocks are ideal and parasitics are estimated from placement.
      - 0
      - 0 router violations
      - 1.107 after the ECO
+   * - ``clean-09``
+     - 453e415
+     - whole ``make signoff`` from a clean clone of the repaired RTL: SIGNOFF FAIL on ``slack`` (setup -0.085 ns on the strip counter, shift hold -0.032 ns on 28 ``scan_en`` pins), ``size`` and the ``tool:`` row open; scan shift check stopped on the buffered ``test_mode`` net (mended in 0a761ea, then passed)
+     - -0.085
+     - -0.085
+     - -0.032
+     - 0
+     - 0
+     - 1.122
