@@ -69,14 +69,15 @@ foreach line $shift_lines {
 }
 puts "Shift hold delay cells: $shift_delays of [llength $shift_lines] pins"
 
-# Size up the cells of the paths under the setup margin
+# Repair the paths under the setup margin
 # The hold stage reroutes its own nets, and in run clean-09 that left the
 # detector's strip counter at -0.085 ns on this extraction, as sign-off read
-# it, with the long path through a 32-bit increment. Only sizing
-# and swapping run here, because unbuffering would take out hold buffers and
-# new buffers would add nets to route. The margin covers the rerouted nets,
-# as in the timing ECO.
-repair_timing -setup -setup_margin 0.15 -sequence "sizeup,swap"
+# it, with the long path through a 32-bit increment and an and3_2, the kit's
+# largest AND3, driving 0.38 pF. Sizing alone left that path as it was (run
+# clean-10), so the repair may buffer too. Unbuffering is left out, because
+# it would take out hold buffers. The margin covers the rerouted nets, as in
+# the timing ECO.
+repair_timing -setup -setup_margin 0.15 -sequence "sizeup,swap,buffer"
 
 # Restore hold where a faster cell took it
 repair_timing -hold -hold_margin $::routed_hold_margin -setup_margin 0.05
