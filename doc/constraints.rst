@@ -52,9 +52,7 @@ early and late. The clock gates (``sg13g2_slgcp_1``) are timed by their
 Liberty setup and hold checks from the enable to the clock in every mode,
 as a register's data pin is, and so are the gate copies at the leaves and
 the merged gates, whose enable is the AND of two RTL enables
-(*Caracara-CSR specification*, section Clock tree). In run ``clean-07``
-the worst setup path of ``shift`` ends on a gate copy's enable (14.949 ns
-at the slow corner). Every input is driven by ``sg13g2_buf_4`` and every output
+(*Caracara-CSR specification*, section Clock tree). Every input is driven by ``sg13g2_buf_4`` and every output
 loads 10 pF.
 
 Case analysis
@@ -272,7 +270,7 @@ data pin, and leaves out the clock latency of both ends.
      - ``scan_in`` is read only while ``scan_en`` is 1, which these modes
        hold at 0.
      - The sign-off equivalence check, which proves the next state of every
-       register (7,825 of 7,825 in run ``clean-07``) equal to the
+       register (7,848 of 7,848 in run ``clean-10``) equal to the
        synthesised netlist's with ``scan_en`` and ``test_mode`` at 0, so
        ``scan_in`` reaches no register
    * - F16
@@ -304,16 +302,12 @@ names them as the ones that it cannot prove itself. The *Output hold check*
 watches ``irq``, ``fe_band`` and ``fe_atten`` at the pads and raises an
 error when any of them holds a value for less than three ``clk`` cycles,
 counting a chip reset as a long hold of the reset value. It runs in every
-bench run. In run ``clean-07`` the bench passed all 11 runs on the RTL and
-the gate-level simulation passed all 11 on each of the synthesised and
-final netlists, from three random starts and from all ones (22 of 22
+bench run. In run ``clean-10`` the bench passed all 12 runs on the RTL and
+the gate-level simulation passed all 12 on each of the synthesised and
+final netlists, from three random starts and from all ones (24 of 24
 items). The specification gives each value at least four cycles
 (*Caracara-CSR specification*, section Front-end changes between strips),
-and the check asks for the three that the path needs. In run ``clean-06``
-(release 1.0) the worst output setup slack in ``func`` was 1.195 ns at
-``fe_band[1]`` at the slow corner; run ``clean-07`` reports the worst of all
-outputs, 2.595 ns at ``bist_done``, and its figure for ``fe_band`` was not
-read.
+and the check asks for the three that the path needs.
 
 Check of the BIST pins
 ----------------------

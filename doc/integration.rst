@@ -52,33 +52,27 @@ Timing at the pins
      - 0 while ``test_mode`` is 0
 
 The pin timing above already allows for the clock trees inside the chip.
-For reference, the mean delay from each clock pin to its registers, as
-sign-off reads it on the final database of run ``clean-07`` (release 1.1),
-in ``func``:
+For reference, the mean delay from each clock pin to its registers, by the
+flow's clock report on the final database of run ``clean-10``, in ``func``:
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
      - Slow (1.08 V, 125 C)
-     - Typical (1.2 V, 25 C)
      - Fast (1.32 V, -40 C)
    * - ``clk``
-     - 2.557 ns
-     - 1.615 ns
+     - 2.550 ns
      - 1.074 ns
    * - ``adc_clk``
-     - 1.974 ns
-     - 1.210 ns
-     - 0.766 ns
+     - 1.914 ns
+     - 0.748 ns
    * - ``spi_sck``
-     - 1.500 ns
-     - 0.937 ns
-     - 0.603 ns
+     - 1.518 ns
+     - 0.609 ns
 
-The ``clk`` registers spread over 0.955 ns at the slow corner and 0.450 ns
-at the fast one around that mean. Release 1.0 (run ``clean-06``) had
-4.269, 2.668 and 1.770 ns for ``clk``.
+The ``clk`` registers spread over 1.003 ns at the slow corner and 0.483 ns
+at the fast one around that mean.
 
 BIST and scan protocol
 ----------------------
@@ -131,7 +125,7 @@ Data for 1 is the inverse in each case. A macro with fewer rows (``u_fft0``,
 depth. The test takes 2 x 10 x 512 = 10,240 operations, plus two idle cycles
 after the BIST enable rises, the compare pipeline, an idle cycle on each side
 of the enable's fall and the crossing of the SPI request. In run
-``clean-07`` the gate-level simulation of the final netlist measured
+``clean-10`` the gate-level simulation of the final netlist measured
 10,248 ``clk`` cycles from the end of the start frame to the rise of
 ``bist_done`` (86.8 us at 118 MHz), the same as the RTL and the synthesised
 netlist.
@@ -175,8 +169,7 @@ Scan test
 Four scan chains run from ``scan_in[3:0]`` to ``scan_out[3:0]``, and every
 register of the three clock domains is on one of them. The chains are
 stitched after placement, so their lengths and order belong to one netlist.
-The final netlist of run ``clean-07`` has these chains, the same as
-release 1.0's:
+The final netlist of run ``clean-10`` has these chains:
 
 .. list-table::
    :header-rows: 1
@@ -187,23 +180,23 @@ release 1.0's:
      - Lockup latches
    * - 0
      - ``scan_in[0]`` to ``scan_out[0]``
-     - 1,956
+     - 1,962
      - 1
    * - 1
      - ``scan_in[1]`` to ``scan_out[1]``
-     - 1,956
+     - 1,962
      - 1
    * - 2
      - ``scan_in[2]`` to ``scan_out[2]``
-     - 1,956
+     - 1,962
      - 0
    * - 3
      - ``scan_in[3]`` to ``scan_out[3]``
-     - 1,957
+     - 1,962
      - 0
 
-The 7,825 flops are every register of that netlist. In run ``clean-07`` the
-scan shift check shifted 2,257 cycles at 25 MHz through the final netlist,
+The 7,848 flops are every register of that netlist. In run ``clean-10`` the
+scan shift check shifted 2,262 cycles at 25 MHz through the final netlist,
 and every bit came out as it was shifted in, after as many cycles as its
 chain has flops. A lockup latch adds no shift cycle.
 
@@ -241,27 +234,17 @@ chain has flops. A lockup latch adds no shift cycle.
      - valid from 8 ns before the next rising edge until that edge, as
        ``scan_out``
 
-In release 1.2 each ``scan_out`` pad is driven by an AND gate of its
-chain's last element and ``test_mode``, so the pins read 0 whenever
-``test_mode`` is 0 and follow their chains, in shift and in capture,
-whenever it is 1. The gates and their wiring add 0.42 to 0.56 ns at the slow
-corner. In the scan_out ECO's layout (run ``scan-out-05``, on the flow's
-extraction) the latest ``scan_out`` arrives 8.875 ns after the ``clk`` edge
-at its pad into 10 pF, against 8.424 ns in release 1.1, with 22.87 ns of
-setup slack against the tester's strobe. The earliest arrives 2.87 ns after
-the edge at the fast corner (2.72 ns in release 1.1).
+Each ``scan_out`` pad is driven by an AND gate of its chain's last element
+and ``test_mode``, so the pins read 0 whenever ``test_mode`` is 0 and follow
+their chains, in shift and in capture, whenever it is 1. The gate is placed
+beside the pad's core pin.
 
 The ``shift`` constraints time the shift and the capture paths together at
 25 MHz with every register on ``clk``, and every pin against the windows
-above. In run ``clean-07`` (release 1.1) the worst setup slack in this mode
-was 14.949 ns at the slow corner, from ``rst_n`` to the enable of a clock
-gate, and hold met at every corner, the worst by 0.042 ns at the fast
-corner, from ``scan_en`` into a tracker register. Run ``timing-01`` read the
-functional pins on release 1.0's layout; their own worst were 5.77 ns of
-hold from the inputs and 3.32 ns at the outputs. Release 1.0 (run
-``clean-06``) leaves the functional pins untimed in this mode, bounded by
-exceptions only. The scan shift check tests shifting only, and no capture
-pattern has been simulated.
+above. In run ``clean-10`` the worst setup slack in this mode was
+14.432 ns at the slow corner, and hold met at every corner, the worst by
+0.033 ns at the fast corner. The scan shift check tests shifting only,
+and no capture pattern has been simulated.
 
 A lockup latch (``sg13g2_dllrq_1``, named ``scan_lockup_<chain>_<n>``) is
 placed wherever a chain passes from one test clock branch to another. A

@@ -79,9 +79,9 @@ flow's tree stage changes only the layout:
   of the mux's own branch and 0.15 ns for the mux, so that in ``shift`` its
   registers arrive with the rest.
 
-Run ``clean-07`` (release 1.1) gives, by the flow's clock report on the
-final database in ``func`` (the cells from the pad by the own script of run
-``clock-04`` on the same database):
+Run ``clean-10`` gives, by the flow's clock report on the final database in
+``func`` (the cells from the pad by the own script of run ``clock-04`` on
+release 1.1's tree, which the same stage built):
 
 .. list-table::
    :header-rows: 1
@@ -94,27 +94,27 @@ final database in ``func`` (the cells from the pad by the own script of run
      - Cells from the pad
    * - ``clk``
      - slow
-     - 7,593
-     - 2.557
-     - 2.137 to 3.091
+     - 7,616
+     - 2.550
+     - 2.177 to 3.181
      - 12 to 16
    * - ``clk``
      - fast
-     - 7,593
+     - 7,616
      - 1.074
-     - 0.905 to 1.355
+     - 0.924 to 1.407
      - 12 to 16
    * - ``adc_clk``
      - slow
      - 141
-     - 1.970
-     - 1.845 to 2.282
+     - 1.914
+     - 1.787 to 2.164
      - 7 to 10
    * - ``spi_sck``
      - slow
      - 93
-     - 1.493
-     - 1.447 to 1.657
+     - 1.518
+     - 1.447 to 1.683
      - 6 to 7
 
 Release 1.0 balanced each gate's registers on their own and lifted the
@@ -737,10 +737,9 @@ estimate and 0.44 pF routed, which sets the latest ``clk`` registers (run
 wider than 5 um that run side by side for over 50 um stay 5 um apart, rings
 included. Supply enters only at the pads. The static drop is at most 3% per
 rail, and DC current density stays within the technology LEF's limits. Run
-clean-07 (release 1.1) gives 40.81 mW on the power workload, 13.14 mW of it
-in the clock tree, and a static drop of 0.365% on VDD and 0.316% on VSS at
-that power (release 1.0, run clean-06: 41.72 mW, 0.383% and 0.307%). Both
-are estimates, because the power is taken at the typical corner and the
+clean-10 gives 39.64 mW on the power workload, 13.00 mW of it
+in the clock tree, and a static drop of 0.471% on VDD and 0.319% on VSS at
+that power. Both are estimates, because the power is taken at the typical corner and the
 macros' share of it comes from their typical Liberty view.
 
 Timing budgets
@@ -780,15 +779,15 @@ functional path into and out of a macro keeps. The macro inputs need up to
 the largest hold consumer. The tree stage hangs each macro's clock pins at
 least 0.45 ns ahead of the nearest register of its wrapper, by its own
 estimate (see Clock tree), which helps both that hold and the read. On the
-final database of run clean-07 each macro's clock pins lead the mean of its
-wrapper registers by 0.47 to 0.74 ns at the slow corner (the flow's clock
+final database of run clean-10 each macro's clock pins lead the mean of its
+wrapper registers by 0.40 to 0.75 ns at the slow corner (the flow's clock
 report). Hold buffers stay under 8% of the cell area.
 
 Every macro timing figure is an estimate from the macros' Liberty views,
 slow (1.08 V, 125 C) and fast (1.32 V, -55 C). The kit has no fast macro view
 at -40 C, so the flow times the macros with the -55 C view at the fast corner.
 
-.. list-table:: Run clean-07
+.. list-table:: Run clean-10
    :header-rows: 1
 
    * - Figure
@@ -796,8 +795,7 @@ at -40 C, so the flow times the macros with the -55 C view at the fast corner.
      - Result
    * - setup slack into and out of the macros, func, slow corner
      - at least 0.4 ns
-     - 0.822 ns at ``u_samples0`` A_DOUT[29], an estimate from the macros'
-       slow Liberty view (0.831 ns in release 1.0)
-   * - hold buffers
+     - 1.187 ns at ``u_tracks`` A_DOUT[0], an estimate from the macros' slow Liberty view
+   * - hold buffers, every cell that a hold repair inserts
      - under 8% of the cell area
-     - 1.87% (3.87% in release 1.0)
+     - 3.34% (about 2.48% in release 1.1 and 4.99% in release 1.0 by the same count)

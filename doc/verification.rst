@@ -117,6 +117,14 @@ Runs
        table, band edges and ``MUF``. Prints ``fft_cycles`` from
        ``FFT_CYCLES``
      - exit criterion 3, requirement 1 (FFT under 2,600 cycles), R5
+   * - ``+test=sweeps``
+     - Two sweeps of lane 0 at ``DECIM_LOG2`` = 4, one frame each, one PPS
+       apart: the first on a 3,000 LSB tone that runs on past its end, the
+       second on a zero input. After each, ``LANE_STATUS``, the ``STRIP``
+       interrupt and ``STRIP_COUNT``, and after the second every one of the
+       lane's 512 accumulator words, which must read 0
+     - *Caracara-CSR specification*, section Dechirp lane (state zero at
+       every sweep start)
    * - ``+test=bist``
      - A 200 ns chip reset in the march, after which every macro check
        holds and ``BIST_STATUS`` reads 0. A start refused while a lane is
@@ -222,37 +230,40 @@ run by its own script.
 Results
 -------
 
-.. list-table:: Run clean-07
+.. list-table:: Run clean-10
    :header-rows: 1
 
    * - Check
      - Result
      - Limit
    * - bench on the RTL
-     - 11 of 11 runs pass
+     - 12 of 12 runs pass
      - every run
    * - gate-level simulation, synthesised and final netlists
-     - 22 of 22 items pass (each run on each netlist from three random
+     - 24 of 24 items pass (each run on each netlist from three random
        starts and from all ones)
      - every run
    * - line coverage
-     - 99.6% (2,042 of 2,050)
+     - 99.6% (2,085 of 2,093)
      - 90%
    * - branch coverage
-     - 98.3% (1,000 of 1,017)
+     - 98.4% (1,019 of 1,036)
      - 90%
    * - mutants, general draw
      - 27 of 30 (90%)
      - 85%
    * - mutants, control logic
-     - 16 of 20 (80%)
+     - 17 of 20 (85%)
      - 70%
 
-Release 1.1 (run ``clean-07``) is the first whole run with the run
-``bist_pattern``. Release 1.0 (run ``clean-06``) has ten runs without it:
-10 of 10 on the RTL, 20 of 20 on the netlists and 26 of 30 mutants in the
-general draw. Run ``bench-02`` had given the clean-07 figures for the RTL
-checks at commit 278eab9, and 22 of 22 on ``clean-06``'s netlists.
+Each new bench check of the four RTL repairs was seen to fail on the RTL
+before its repair and to pass after it: the ``sweeps`` run (384 of 512
+accumulator bins nonzero after a zero-input sweep), the front-end checks of
+the ``fe`` run (34 errors, the resumed frame's samples reaching 8,245
+cycles back before the change), and the ``bist`` run's chip reset in a
+march, datapath reset near its end and unmapped track-window reads (the
+macro check on every wrapper and ``u_tracks``, and 0xBAD0BAD0 from
+0x3040, 0x3041 and 0x307F).
 
 Known weaknesses
 ----------------

@@ -431,3 +431,21 @@ tree, clocks are ideal and parasitics are estimated from placement.
      - 0
      - 0
      - 1.122
+   * - ``clean-10``
+     - 9dbae2d
+     - release 1.3: ``clean-09``'s databases to the hold stage, the setup round (sizing only), final, GDS, whole ``signoff run``: SIGNOFF FAIL on setup alone (-0.085 ns, one endpoint), ``size`` and the ``tool:`` row open; shift hold met
+     - -0.085
+     - -0.085
+     - +0.033
+     - 0
+     - 0
+     - 1.126
+   * - ``setup-01``
+     - 41bc1a3
+     - the setup round with buffering on ``clean-10``'s hold-stage database, to the final database, ``signoff run --only slack``: 63 of 63 items pass
+     - +0.162
+     - 0
+     - +0.033
+     - n/a
+     - 0 router violations; DRC not run
+     - n/a
