@@ -11,6 +11,12 @@ strip boundary, the BIST enable at a chip reset and after a datapath
 reset, the track-window decode) and with the ``scan_out`` gates inserted by
 scan stitching.
 
+.. image:: figures/clean-09.png
+   :width: 360
+   :alt: Final layout of run clean-09
+
+The final layout (``make picture`` on its GDS, TopMetal straps hidden).
+
 Changes since clean-07
 ----------------------
 
