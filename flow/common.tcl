@@ -393,3 +393,51 @@ proc write_stage { odb } {
   write_db $::env(FLOW_BUILD)/$odb
   puts "Wrote $::env(FLOW_BUILD)/$odb"
 }
+
+# Delay cells with their hold gain at each corner and their late delay
+# The figures are read from the kit's Liberty tables at 0.1 ns of input slew
+# into 10 fF, with the 5% derates of the constraints. The late delay is what
+# a cell takes from the setup slack of the pin that it drives.
+set delay_cells {
+  sg13g2_buf_1         {fast 0.06 slow 0.12 late 0.22}
+  sg13g2_dlygate4sd1_1 {fast 0.11 slow 0.23 late 0.36}
+  sg13g2_dlygate4sd2_1 {fast 0.15 slow 0.31 late 0.45}
+  sg13g2_dlygate4sd3_1 {fast 0.27 slow 0.57 late 0.80}
+}
+
+# Give the smallest delay cell that covers the hold needed at each corner
+proc pick_delay_cell { needed } {
+  foreach {cell gains} $::delay_cells {
+    if { [dict get $gains fast] >= [dict get $needed fast] && [dict get $gains slow] >= [dict get $needed slow] } {
+      return $cell
+    }
+  }
+  return $cell
+}
+
+# Give the setup slack of a pin, or a large value when it has none
+proc setup_slack { pin } {
+  set slack [get_property $pin slack_max]
+  if { ![string is double -strict $slack] || $slack > 1e6 } {
+    return 1e6
+  }
+  return $slack
+}
+
+# Read a shift hold list
+# Each line gives a register input and its worst hold slack in ns, as
+# flow/shift_endpoints.tcl writes it.
+proc read_shift_list { path } {
+  set file [open $path]
+  set lines [split [string trim [read $file]] "\n"]
+  close $file
+  set entries {}
+  foreach line $lines {
+    if { $line eq "" } continue
+    if { ![regexp {^(\S+) (-?[0-9.]+)$} $line -> name slack] } {
+      error "$path: unparsed line '$line'"
+    }
+    lappend entries [list $name $slack]
+  }
+  return $entries
+}

@@ -43,15 +43,10 @@ global_route -start_incremental
 # cell is added ahead of each pin, the short one where the miss is small,
 # and only where the functional setup slack leaves room for the cell's slow
 # delay and the 0.4 ns that every SRAM path keeps.
-set shift_list $::env(FLOW_BUILD)/${eco_in}_shift_hold.txt
-set file [open $shift_list]
-set shift_lines [split [string trim [read $file]] "\n"]
-close $file
+set shift_entries [read_shift_list $::env(FLOW_BUILD)/${eco_in}_shift_hold.txt]
 set shift_delays 0
-foreach line $shift_lines {
-  if { ![regexp {^(\S+) (-?[0-9.]+)$} $line -> name slack] } {
-    error "$shift_list: unparsed line '$line'"
-  }
+foreach entry $shift_entries {
+  lassign $entry name slack
   set pin [get_pins -quiet $name]
   if { $pin eq "" } {
     puts "Shift hold: $name is a port, left to the port budget"
@@ -74,7 +69,7 @@ foreach line $shift_lines {
   buffer_loads $cell $cell_name ${cell_name}_net [list [sta::sta_to_db_pin $pin]]
   incr shift_delays
 }
-puts "Shift hold delay cells: $shift_delays of [llength $shift_lines] pins"
+puts "Shift hold delay cells: $shift_delays of [llength $shift_entries] pins"
 
 # Buffer the nets near their slew or capacitance limit at the driver
 # The routed nets that come near these limits run long or around the macros,

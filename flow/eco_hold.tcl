@@ -22,40 +22,10 @@ report_check_types -max_slew -max_capacitance -violators > $::env(FLOW_BUILD)/${
 # Record every net and every cell's master before the edits
 record_eco_start
 
-# Delay cells with their hold gain at each corner and their late delay
-# The figures are read from the kit's Liberty tables at 0.1 ns of input slew
-# into 10 fF, with the 5% derates of the constraints. The late delay is what
-# a cell takes from the setup slack of the pin that it drives.
-set delay_cells {
-  sg13g2_buf_1         {fast 0.06 slow 0.12 late 0.22}
-  sg13g2_dlygate4sd1_1 {fast 0.11 slow 0.23 late 0.36}
-  sg13g2_dlygate4sd2_1 {fast 0.15 slow 0.31 late 0.45}
-  sg13g2_dlygate4sd3_1 {fast 0.27 slow 0.57 late 0.80}
-}
-
 # Setup slack that a delayed pin keeps
 # Paths into and out of the macros keep the 0.4 ns of the SRAM budget.
 set setup_keep 0.1
 set macro_keep 0.4
-
-# Give the smallest delay cell that covers the hold needed at each corner
-proc pick_delay_cell { needed } {
-  foreach {cell gains} $::delay_cells {
-    if { [dict get $gains fast] >= [dict get $needed fast] && [dict get $gains slow] >= [dict get $needed slow] } {
-      return $cell
-    }
-  }
-  return $cell
-}
-
-# Give the setup slack of a pin, or a large value when it has none
-proc setup_slack { pin } {
-  set slack [get_property $pin slack_max]
-  if { ![string is double -strict $slack] || $slack > 1e6 } {
-    return 1e6
-  }
-  return $slack
-}
 
 # Tell whether the worst setup path through a pin starts or ends at a macro
 proc on_macro_path { pin } {
@@ -93,17 +63,11 @@ global_route -start_incremental
 # the first ECO, each pin gets one delay cell ahead of it where its
 # functional setup slack leaves room. These go in first, so that the
 # functional repair below sees them.
-set shift_list $::env(FLOW_BUILD)/${hold_in}_shift_hold.txt
-set file [open $shift_list]
-set shift_lines [split [string trim [read $file]] "\n"]
-close $file
+set shift_entries [read_shift_list $::env(FLOW_BUILD)/${hold_in}_shift_hold.txt]
 set shift_margin 0.05
 set shift_delays 0
-foreach line $shift_lines {
-  if { $line eq "" } continue
-  if { ![regexp {^(\S+) (-?[0-9.]+)$} $line -> name slack] } {
-    error "$shift_list: unparsed line '$line'"
-  }
+foreach entry $shift_entries {
+  lassign $entry name slack
   set pin [get_pins -quiet $name]
   if { $pin eq "" } {
     puts "Shift hold: $name is a port, left to the port budget"
@@ -119,7 +83,7 @@ foreach line $shift_lines {
   buffer_loads $cell $cell_name ${cell_name}_net [list [sta::sta_to_db_pin $pin]]
   incr shift_delays
 }
-puts "Shift hold delay cells: $shift_delays of [llength $shift_lines] pins"
+puts "Shift hold delay cells: $shift_delays of [llength $shift_entries] pins"
 
 # Share of the slew and capacitance limits that this stage buffers
 # The first ECO's reroute can take a net that it left alone over its limit,

@@ -29,37 +29,24 @@ global_route -start_incremental
 # clean-09 its reroute left 28 scan-enable pins at -0.032 ns at the fast
 # corner on this extraction, as sign-off read them. This round lists the
 # pins under 0.10 ns, so that its own reroute keeps them above 0, and gives
-# each the smallest delay cell that covers the rest, where the functional
-# setup slack keeps 0.4 ns beside the cell's slow delay, the SRAM budget, so
-# that no macro path is checked apart.
-set delay_cells {
-  sg13g2_buf_1         {gain 0.06 late 0.22}
-  sg13g2_dlygate4sd1_1 {gain 0.11 late 0.36}
-  sg13g2_dlygate4sd2_1 {gain 0.15 late 0.45}
-  sg13g2_dlygate4sd3_1 {gain 0.27 late 0.80}
-}
+# each the smallest delay cell that covers the rest at both corners (the
+# table in flow/common.tcl), where the functional setup slack keeps 0.4 ns
+# beside the cell's slow delay, the SRAM budget, so that no macro path is
+# checked apart.
 set shift_margin 0.10
-set shift_list $::env(FLOW_BUILD)/6_7_hold_shift_hold.txt
-set file [open $shift_list]
-set shift_lines [split [string trim [read $file]] "\n"]
-close $file
+set shift_entries [read_shift_list $::env(FLOW_BUILD)/6_7_hold_shift_hold.txt]
 set shift_delays 0
-foreach line $shift_lines {
-  if { $line eq "" } continue
-  if { ![regexp {^(\S+) (-?[0-9.]+)$} $line -> name slack] } {
-    error "$shift_list: unparsed line '$line'"
-  }
+foreach entry $shift_entries {
+  lassign $entry name slack
   set pin [get_pins -quiet $name]
   if { $pin eq "" } {
     puts "Shift hold: $name is a port, left to the port budget"
     continue
   }
   set needed [expr {$shift_margin - $slack}]
-  foreach {cell figures} $delay_cells {
-    if { [dict get $figures gain] >= $needed } break
-  }
-  set setup [get_property $pin slack_max]
-  if { [string is double -strict $setup] && $setup < [dict get $delay_cells $cell late] + 0.4 } {
+  set cell [pick_delay_cell [dict create fast $needed slow $needed]]
+  set setup [setup_slack $pin]
+  if { $setup < [dict get $delay_cells $cell late] + 0.4 } {
     puts [format "Shift hold: %s needs %.3f ns, left with %.3f ns of setup" $name $needed $setup]
     continue
   }
@@ -67,7 +54,7 @@ foreach line $shift_lines {
   buffer_loads $cell $cell_name ${cell_name}_net [list [sta::sta_to_db_pin $pin]]
   incr shift_delays
 }
-puts "Shift hold delay cells: $shift_delays of [llength $shift_lines] pins"
+puts "Shift hold delay cells: $shift_delays of [llength $shift_entries] pins"
 
 # Repair the paths under the setup margin
 # The hold stage reroutes its own nets, and in run clean-09 that left the
