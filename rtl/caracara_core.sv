@@ -284,6 +284,7 @@ module caracara_core #(
         .q_first      (q_first),
         .q_last       (q_last),
         .q_stale      (q_stale),
+        .fe_changing  (fe_changing),
         .q_pop        (q_pop),
         .write_next   (smp_write_next),
         .load_active  (load_active),
@@ -472,6 +473,7 @@ module caracara_core #(
     // Host interface
     logic        spi_req_toggle;
     logic        spi_req_write;
+    logic        spi_req_follow;
     logic [15:0] spi_req_addr;
     logic [31:0] spi_req_wdata;
     logic        spi_ack_toggle;
@@ -490,6 +492,7 @@ module caracara_core #(
         .test_rst_n  (rst_n),
         .req_toggle  (spi_req_toggle),
         .req_write   (spi_req_write),
+        .req_follow  (spi_req_follow),
         .req_addr    (spi_req_addr),
         .req_wdata   (spi_req_wdata),
         .ack_toggle  (spi_ack_toggle),
@@ -505,6 +508,7 @@ module caracara_core #(
         .scan_en         (scan_en),
         .req_toggle      (spi_req_toggle),
         .req_write       (spi_req_write),
+        .req_follow      (spi_req_follow),
         .req_addr        (spi_req_addr),
         .req_wdata       (spi_req_wdata),
         .ack_toggle      (spi_ack_toggle),

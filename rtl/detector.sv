@@ -130,7 +130,7 @@ module detector (
                         link    <= lane;
                         first_q <= first;
                         last_q  <= last;
-                        stale_q <= stale;
+                        stale_q <= stale || fe_pending || fe_changing;
                         state   <= DECIDE;
                     end
                 end

@@ -12,6 +12,7 @@ module fft_loader (
     input  logic             q_first,
     input  logic             q_last,
     input  logic             q_stale,
+    input  logic             fe_changing,
     output logic             q_pop,
     input  logic [1:0]       write_next,
     output logic             load_active,
@@ -96,7 +97,7 @@ module fft_loader (
                         det_lane    <= q_lane;
                         det_first   <= q_first;
                         det_last    <= q_last;
-                        det_stale   <= q_stale;
+                        det_stale   <= q_stale | fe_changing;
                     end
                 end
                 COPY: begin
@@ -131,6 +132,11 @@ module fft_loader (
                     state <= IDLE;
                 end
             endcase
+
+            // Mark the frame in hand on a front-end change
+            if (fe_changing && (state != IDLE)) begin
+                det_stale <= 1'b1;
+            end
         end
     end
 

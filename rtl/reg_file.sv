@@ -9,6 +9,7 @@ module reg_file #(
     input  logic                   scan_en,
     input  logic                   req_toggle,
     input  logic                   req_write,
+    input  logic                   req_follow,
     input  logic [15:0]            req_addr,
     input  logic [31:0]            req_wdata,
     output logic                   ack_toggle,
@@ -106,6 +107,7 @@ module reg_file #(
     logic        request_level;
     logic        request_pending;
     logic        command_write;
+    logic        command_follow;
     logic [15:0] command_addr;
     logic [1:0]  wait_count;
     logic [3:0]  slot_gap;
@@ -129,6 +131,7 @@ module reg_file #(
     logic        fifo_overflow_q;
     logic        datapath_busy_q;
     logic        host_error_q;
+    logic [1:0]  bad_words;
     logic        bist_refused_q;
     logic [8:0]  irq_status_q;
     logic [8:0]  irq_enable_q;
@@ -276,6 +279,7 @@ module reg_file #(
             state           <= IDLE;
             ack_toggle      <= 1'b0;
             command_write   <= 1'b0;
+            command_follow  <= 1'b0;
             command_addr    <= '0;
             wdata           <= '0;
             rdata           <= '0;
@@ -313,6 +317,7 @@ module reg_file #(
                     if (request_pending) begin
                         state         <= DECODE;
                         command_write <= req_write;
+                        command_follow <= req_follow;
                         command_addr  <= req_addr;
                         wdata         <= req_wdata;
                     end
@@ -432,6 +437,7 @@ module reg_file #(
             fe_control_q     <= '0;
             track_config     <= 20'h2_0440;
             host_error_q     <= 1'b0;
+            bad_words        <= '0;
             bist_refused_q   <= 1'b0;
         end else begin
             if (decode_write && global_space) begin
@@ -455,8 +461,17 @@ module reg_file #(
                     bist_refused_q <= 1'b0;
                 end
             end
-            if (decode_read && memory_space && bist_busy) begin
-                host_error_q <= 1'b1;
+            // Flag a refused window word once the frame has shifted it out
+            // A read frame fetches each word one word ahead, so the word
+            // after its last is fetched but never sent. A following request
+            // shows that the word fetched two requests earlier went out whole.
+            if (decode_read) begin
+                if (command_follow && bad_words[1]) begin
+                    host_error_q <= 1'b1;
+                end
+                bad_words <= {command_follow & bad_words[0], memory_space & bist_busy};
+            end else if (decode_write) begin
+                bad_words <= '0;
             end
             if (decode_write && global_space && command_addr[7:0] == ADDR_BIST_CONTROL && wdata[0] && !bist_allowed) begin
                 bist_refused_q <= 1'b1;

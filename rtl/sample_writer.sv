@@ -134,7 +134,7 @@ module sample_writer #(
         push_entry.frame = complete_frame[grant_lane];
         push_entry.first = complete_first[grant_lane];
         push_entry.last  = complete_last[grant_lane];
-        push_entry.stale = complete_stale[grant_lane];
+        push_entry.stale = complete_stale[grant_lane] | fe_changing;
     end
 
     // Update the pending queues
@@ -273,13 +273,13 @@ module sample_writer #(
                 end
 
                 // Mark the frames begun before a front-end change
-                // A lost frame hands on its own mark, which is never clearer
-                // than that of the frame after it.
+                // The mark moves on at sample 511 whether the frame is lost
+                // or captured, since a lost frame still ends there.
                 if (fe_changing) begin
                     frame_stale[lane] <= 1'b1;
                 end else if (sweep_start[lane]) begin
                     frame_stale[lane] <= 1'b0;
-                end else if (capture[lane]) begin
+                end else if (in_valid[lane] & (in_index[lane] == LAST_INDEX)) begin
                     frame_stale[lane] <= next_stale[lane];
                 end
 
@@ -289,11 +289,14 @@ module sample_writer #(
                     next_stale[lane] <= 1'b0;
                 end
 
+                // Mark a completed frame that still waits for its queue slot
                 if (capture[lane]) begin
                     complete_frame[lane] <= in_frame[lane];
                     complete_first[lane] <= first_armed[lane];
                     complete_last[lane]  <= in_last[lane];
                     complete_stale[lane] <= frame_stale[lane] | fe_changing;
+                end else if (fe_changing) begin
+                    complete_stale[lane] <= 1'b1;
                 end
 
                 if (overrun_event[lane] & (lost_frames[lane] != 8'hff)) begin
@@ -380,6 +383,15 @@ module sample_writer #(
             end else if (push) begin
                 queue[queue_count[1:0]] <= push_entry;
                 queue_count             <= queue_count + 3'd1;
+            end
+
+            // Mark every queued frame on a front-end change
+            // Each of them was begun before the pins moved. Empty slots
+            // take the mark too, which a push overwrites.
+            if (fe_changing) begin
+                for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
+                    queue[slot].stale <= 1'b1;
+                end
             end
         end
     end

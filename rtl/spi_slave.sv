@@ -10,6 +10,7 @@ module spi_slave (
     input  logic        test_rst_n,
     output logic        req_toggle,
     output logic        req_write,
+    output logic        req_follow,
     output logic [15:0] req_addr,
     output logic [31:0] req_wdata,
     input  logic        ack_toggle,
@@ -101,11 +102,13 @@ module spi_slave (
         if (!rst_n) begin
             req_toggle <= 1'b0;
             req_write  <= 1'b0;
+            req_follow <= 1'b0;
             req_addr   <= '0;
             req_wdata  <= '0;
         end else begin
             if (address_end && (write_frame || read_frame)) begin
-                req_addr <= address;
+                req_addr   <= address;
+                req_follow <= 1'b0;
                 if (read_frame) begin
                     req_toggle <= ~req_toggle;
                     req_write  <= 1'b0;
@@ -122,9 +125,12 @@ module spi_slave (
             end
 
             // Request the next read word as this one starts shifting
+            // Such a request also tells the register file that the word
+            // before this one has been shifted out whole.
             if (read_load) begin
                 req_toggle <= ~req_toggle;
                 req_write  <= 1'b0;
+                req_follow <= 1'b1;
                 req_addr   <= req_addr + 16'd1;
             end
         end

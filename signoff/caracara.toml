@@ -90,7 +90,7 @@ reason = "the synchronised datapath reset is released again through the ADC doma
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_core.u_spi_slave.req_addr", "u_core.u_spi_slave.req_write", "u_core.u_spi_slave.req_wdata"]
+from = ["u_core.u_spi_slave.req_addr", "u_core.u_spi_slave.req_write", "u_core.u_spi_slave.req_follow", "u_core.u_spi_slave.req_wdata"]
 modes = ["func", "bist"]
 reason = "held SPI command words, taken by the register file only once the synchronised request toggle has changed"
 
