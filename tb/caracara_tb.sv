@@ -1391,6 +1391,33 @@ module caracara_tb;
         end
     endtask
 
+    function automatic bit in_window(input logic [15:0] address);
+        return (address >= ACCUM_BASE && address < ACCUM_BASE + 16'h0800) ||
+               (address >= HISTORY_BASE && address < HISTORY_BASE + 16'h0800) ||
+               (address >= TRACK_BASE && address < TRACK_BASE + 16'h0040);
+    endfunction
+
+    // One read frame during BIST, from a cleared HOST_ERROR. A frame fetches
+    // the word after its last one as well, but only the words it sends may
+    // set HOST_ERROR.
+    task automatic window_edge_read(input logic [15:0] address, input int words);
+        logic [31:0] expected;
+        bit          sent_window;
+        string       what;
+
+        what = $sformatf("bist: %0d-word read at 0x%04h", words, address);
+        reg_write(REG_STATUS, 32'h1 << HOST_ERROR);
+        spi_frame(SPI_READ, address, words);
+        sent_window = 1'b0;
+        for (int word = 0; word < words; word++) begin
+            expected = in_window(address + 16'(word)) ? BAD_WORD : 32'h0;
+            sent_window |= in_window(address + 16'(word));
+            expect_bits($sformatf("%s, word %0d", what, word), spi_words[word], expected, 32'hFFFF_FFFF);
+        end
+        check_register(REG_STATUS, (32'h1 << BIST_BUSY) | (32'(sent_window) << HOST_ERROR), 32'h3F,
+                       $sformatf("%s, STATUS after it", what));
+    endtask
+
     task automatic test_bist();
         logic [31:0] value;
         longint      start_cycle;
@@ -1534,6 +1561,24 @@ module caracara_tb;
                         32'hFFFF_FFFF);
         end
         check_march_contents("bist: after the second run");
+
+        // run a third time for one-word reads next to the windows
+        $display("[%0.1f ns] bist: third run, reads next to the windows", $realtime);
+        reg_write(REG_BIST_CONTROL, 32'h1);
+        expect_true("bist: bist_done still high after the third start", bist_done === 1'b0);
+        window_edge_read(ACCUM_BASE - 16'h1, 1);
+        window_edge_read(HISTORY_BASE - 16'h1, 1);
+        window_edge_read(TRACK_BASE - 16'h1, 1);
+        window_edge_read(HISTORY_BASE + 16'h0321, 1);
+        window_edge_read(ACCUM_BASE - 16'h1, 2);
+        window_edge_read(TRACK_BASE + 16'h003F, 1);
+        for (int count = 0; count < 300 && bist_done !== 1'b1; count++) begin
+            wait_cycles(100);
+        end
+        expect_true("bist: bist_done did not rise after the third start", bist_done === 1'b1);
+        wait_cycles(8);
+        reg_write(REG_STATUS, 32'h1 << HOST_ERROR);
+        check_register(REG_STATUS, 32'h0, 32'h3F, "bist: STATUS after the third run");
     endtask
 
     // With +sram_fault every macro model has a stuck read bit, on port B
