@@ -1864,6 +1864,213 @@ module caracara_tb;
         return first_capture_cycle + 2 * longint'(index);
     endfunction
 
+    // Front-end changes with frames waiting or lost
+
+    // Index of the ADC sample of a sweep at which the lane delivers sample
+    // 509 of the frame before, which begins the frame
+    function automatic int frame_begin_sample(input int offset, input int decim, input int frame);
+        return offset + ((512 * (frame - 1) + 509) << decim) + (1 << decim) - 1;
+    endfunction
+
+    function automatic int frame_end_sample(input int offset, input int decim, input int frame);
+        return offset + ((512 * (frame + 1)) << decim) - 1;
+    endfunction
+
+    task automatic check_link_frames(input string what, input int link, input int strips, input int paused,
+                                     input int lost);
+        check_register(REG_STRIP_COUNT + 16'(link), 32'(strips), 32'hFFFF,
+                       $sformatf("%s: STRIP_COUNT of link %0d", what, link));
+        check_register(REG_PAUSED_FRAMES, 32'(paused) << (8 * link), 32'hFF << (8 * link),
+                       $sformatf("%s: PAUSED_FRAMES of link %0d", what, link));
+        check_register(REG_LOST_FRAMES, 32'(lost) << (8 * link), 32'hFF << (8 * link),
+                       $sformatf("%s: LOST_FRAMES of lane %0d", what, link));
+    endtask
+
+    // Expect one pin change, to the value given, between the two cycles
+    function automatic void expect_one_fe_move(input string what, input logic [3:0] value, input longint after_cycle,
+                                               input string after_event, input longint before_cycle,
+                                               input string before_event);
+        string moved;
+        expect_true($sformatf("%s: %0d pin changes, expected 1", what, fe_change_count), fe_change_count == 1);
+        if (fe_change_count >= 1) begin
+            moved = $sformatf("pins moved %0d cycles after %s and %0d cycles before %s", fe_change_cycle[0] - after_cycle,
+                              after_event, before_cycle - fe_change_cycle[0], before_event);
+            $display("[%0.1f ns] %s: %s", $realtime, what, moved);
+            expect_bits($sformatf("%s: applied value", what), 32'(fe_change_value[0]), 32'(value), 32'hF);
+            expect_true($sformatf("%s: %s", what, moved),
+                        fe_change_cycle[0] > after_cycle && fe_change_cycle[0] < before_cycle);
+        end
+    endfunction
+
+    task automatic fe_case_setup(input int decim, input int frames_per_strip);
+        fe_change_count = 0;
+        reg_write(REG_SECONDS, 32'd3);
+        reg_write(REG_DECIM_LOG2, 32'(decim));
+        reg_write(REG_FRAMES_PER_STRIP, 32'(frames_per_strip));
+    endtask
+
+    // Lane 1 starts a frame and 435 samples after lane 0 and loses its odd
+    // frames behind it. Its strip closes at frame 2, lane 0's strip 2 at
+    // frame 5, and lane 1's frame 4 is complete and queued when the pins move.
+    task automatic fe_completed_frame();
+        localparam int LATE = 435;
+        string what;
+        int    offset;
+
+        what = "fe: completed frame";
+        $display("[%0.1f ns] %s: lanes 0 and 1", $realtime, what);
+        fe_case_setup(4, 2);
+        extend_watchdog(3.0e5);
+
+        // start lane 1 behind lane 0
+        offset = FE_FRAME + LATE;
+        configure_lane(0, 32'd4, 0, 8, 32'h0200_0000, 32'h0);
+        configure_lane(1, 32'd4, offset, 5, 32'h0300_0000, 32'h0);
+        pps_and_samples(FRONT_END, 8 * FE_FRAME + 256);
+
+        // stage the change in lane 0's strip 2
+        wait_samples(FE_FRAME * 57 / 10);
+        check_register(REG_STRIP_COUNT, 32'd2, 32'hFFFF, {what, ": STRIP_COUNT of link 0 before the change"});
+        check_register(REG_STRIP_COUNT + 16'd1, 32'd1, 32'hFFFF, {what, ": STRIP_COUNT of link 1 before the change"});
+        reg_write(REG_FE_CONTROL, 32'h8);
+        $display("[%0.1f ns] %s: FE_CONTROL 0x8 staged", $realtime, what);
+        check_status_bit(FE_PENDING, 1'b1, {what, ": FE_PENDING with link 0 inside a strip"});
+        wait_samples_done();
+        wait_cycles(12000);
+
+        // expect the move after lane 1's frame 4
+        expect_one_fe_move(what, 4'h8, sample_cycle(frame_end_sample(offset, 4, 4)),
+                           "lane 1's frame 4 ended", sample_cycle(frame_begin_sample(0, 4, 7)),
+                           "lane 0's frame 7 began");
+
+        // expect lane 1's frame 4 paused
+        check_link_frames(what, 0, 4, 1, 0);
+        check_link_frames(what, 1, 1, 1, 2);
+
+        // expect the muted input alone in lane 0's resumed strip
+        spi_frame(SPI_READ, HISTORY_BASE + 16'h0180 + 16'd96, 32);
+        for (int word = 0; word < 32; word++) begin
+            expect_bits($sformatf("%s: history link 0 slot 3 bins %0d to %0d", what, 384 + 4 * word, 387 + 4 * word),
+                        spi_words[word], 32'h0, 32'hFFFF_FFFF);
+        end
+    endtask
+
+    // Lanes 2 and 3 start together and lane 3 loses its odd frames. Lane 3's
+    // sweep ends at its lost frame 3, in the cycles in which lane 2's frame 3
+    // completes, and that is when the pins move.
+    task automatic fe_same_cycle_frame();
+        string what;
+
+        what = "fe: frame completed with the move";
+        $display("[%0.1f ns] %s: lanes 2 and 3", $realtime, what);
+        fe_case_setup(4, 3);
+        extend_watchdog(3.0e5);
+
+        // start lanes 2 and 3 together
+        configure_lane(2, 32'd4, 0, 4, 32'h0200_0000, 32'h0);
+        configure_lane(3, 32'd4, 0, 4, 32'h0300_0000, 32'h0);
+        pps_and_samples(FRONT_END, 4 * FE_FRAME + 256);
+
+        // stage the change in link 3's strip
+        wait_samples(FE_FRAME * 7 / 2);
+        check_register(REG_STRIP_COUNT + 16'd2, 32'd1, 32'hFFFF, {what, ": STRIP_COUNT of link 2 before the change"});
+        check_register(REG_STRIP_COUNT + 16'd3, 32'd0, 32'hFFFF, {what, ": STRIP_COUNT of link 3 before the change"});
+        reg_write(REG_FE_CONTROL, 32'h6);
+        $display("[%0.1f ns] %s: FE_CONTROL 0x6 staged", $realtime, what);
+        check_status_bit(FE_PENDING, 1'b1, {what, ": FE_PENDING with link 3 inside a strip"});
+        wait_samples_done();
+        wait_cycles(12000);
+
+        // expect the move with lane 2's frame 3 still queued
+        // Its copy and FFT take about 3,000 cycles, so a move within 1,000
+        // cycles of the frame end finds it waiting.
+        expect_one_fe_move(what, 4'h6, sample_cycle(frame_end_sample(0, 4, 3)),
+                           "both frame 3s ended", sample_cycle(frame_end_sample(0, 4, 3)) + 1000,
+                           "the 1,000-cycle limit");
+
+        // expect lane 2's frame 3 paused
+        check_link_frames(what, 2, 1, 1, 0);
+        check_link_frames(what, 3, 0, 0, 2);
+    endtask
+
+    // Lane 3 starts a frame after lane 1, ends each frame with it and loses
+    // its odd frames. The pins move after its frame 6 closes strip 1, and
+    // frame 8 begins after them, behind the lost frame 7. Only frame 8
+    // carries a tone, 100 bins above the lane frequency, so the strip that
+    // holds it shows the tone.
+    localparam logic [31:0] LOST_FREQ = 32'h0400_0000;
+    localparam int          TONE_BIN  = 100;
+
+    function automatic void lost_frame_tone();
+        mode_count = 1;
+        mode_link[0] = 3;
+        mode_delay[0] = 0;
+        mode_amplitude[0] = 3000;
+        mode_first[0] = 8;
+        mode_last[0] = 8;
+        for (int link = 0; link < 4; link++) begin
+            link_offset[link] = 0;
+            link_freq_start[link] = LOST_FREQ;
+            link_rate[link] = 32'h0;
+        end
+        link_offset[3] = FE_FRAME;
+        link_freq_start[3] = LOST_FREQ + 32'(TONE_BIN) * 32'h0008_0000;
+        case_decim = 4;
+    endfunction
+
+    // Highest level in four history words from the given bin on
+    task automatic strip_peak(input int link, input int slot, input int bin, output int level);
+        spi_frame(SPI_READ, HISTORY_BASE + 16'(512 * link + 128 * slot + bin / 4), 4);
+        level = 0;
+        for (int word = 0; word < 4; word++) begin
+            for (int part = 0; part < 4; part++) begin
+                if (int'(spi_words[word][8 * part +: 8]) > level) begin
+                    level = int'(spi_words[word][8 * part +: 8]);
+                end
+            end
+        end
+    endtask
+
+    task automatic fe_after_lost_frame();
+        string what;
+        int    level;
+
+        what = "fe: lost frame";
+        $display("[%0.1f ns] %s: lanes 1 and 3", $realtime, what);
+        fe_case_setup(4, 2);
+        extend_watchdog(4.0e5);
+
+        // start lane 3 behind lane 1
+        lost_frame_tone();
+        configure_lane(1, 32'd4, 0, 12, LOST_FREQ, 32'h0);
+        configure_lane(3, 32'd4, FE_FRAME, 11, LOST_FREQ, 32'h0);
+        pps_and_samples(SWEEP, 12 * FE_FRAME + 256);
+
+        // stage the change in link 3's strip 1
+        wait_samples(FE_FRAME * 66 / 10);
+        check_register(REG_STRIP_COUNT + 16'd1, 32'd3, 32'hFFFF, {what, ": STRIP_COUNT of link 1 before the change"});
+        check_register(REG_STRIP_COUNT + 16'd3, 32'd1, 32'hFFFF, {what, ": STRIP_COUNT of link 3 before the change"});
+        reg_write(REG_FE_CONTROL, 32'h4);
+        $display("[%0.1f ns] %s: FE_CONTROL 0x4 staged", $realtime, what);
+        check_status_bit(FE_PENDING, 1'b1, {what, ": FE_PENDING with link 3 inside a strip"});
+        wait_samples_done();
+        wait_cycles(15000);
+
+        // expect the move before lane 3's frame 8
+        expect_one_fe_move(what, 4'h4, sample_cycle(frame_end_sample(FE_FRAME, 4, 6)), "lane 3's frame 6 ended",
+                           sample_cycle(frame_begin_sample(FE_FRAME, 4, 8)), "lane 3's frame 8 began");
+
+        // expect link 3 to resume at frame 8
+        check_link_frames(what, 1, 5, 3, 0);
+        check_link_frames(what, 3, 3, 0, 5);
+
+        // expect frame 8's tone in strip 2 alone
+        strip_peak(3, 2, TONE_BIN - 8, level);
+        expect_true($sformatf("%s: frame 8's tone in strip 2 of link 3 at level %0d", what, level), level >= 160);
+        strip_peak(3, 1, TONE_BIN - 8, level);
+        expect_true($sformatf("%s: strip 1 of link 3 near the tone bin at level %0d", what, level), level < 100);
+    endtask
+
     task automatic test_fe();
         logic [31:0] seconds;
         logic [31:0] lane_status;
@@ -1995,6 +2202,17 @@ module caracara_tb;
         reg_write(lane_register(2, LANE_STATUS), 32'h2);
         check_register(lane_register(2, LANE_STATUS), 32'h0, 32'h7, "fe: LANE_STATUS after a START_MISSED clear");
         reg_write(lane_register(2, LANE_CONTROL), 32'h0);
+
+        // stage changes with frames queued or lost, each from a chip reset
+        chip_reset(200.0);
+        wait_after_reset();
+        fe_completed_frame();
+        chip_reset(200.0);
+        wait_after_reset();
+        fe_same_cycle_frame();
+        chip_reset(200.0);
+        wait_after_reset();
+        fe_after_lost_frame();
     endtask
 
     task automatic test_overrun();
