@@ -401,7 +401,9 @@ Requests that meet
    * - lane enable while BIST or the track-table clear runs
      - refused, ``ENABLE`` stays 0
    * - memory-window read during BIST
-     - returns 0xBAD0BAD0 and sets ``STATUS.HOST_ERROR``
+     - returns 0xBAD0BAD0 and sets ``STATUS.HOST_ERROR`` once the frame has
+       sent the whole word. The word that a read frame fetches after its
+       last word is never sent and sets nothing
    * - datapath reset during BIST
      - the test runs on. The track-table clear that follows the reset waits
        for the test to end and is done by the clear after the test, so

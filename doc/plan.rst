@@ -427,10 +427,11 @@ at that enable, so every one of these outputs holds each value for at least four
 ``clk`` cycles.
 
 The links then resume with a new strip at their first frame begun after the
-pins moved. Frames begun earlier, whether queued, being loaded or still being
-acquired, are discarded and counted in ``PAUSED_FRAMES`` as well. Frame f of a
-sweep is taken to begin when its lane delivers sample 509 of frame f - 1, or at
-the sweep start for frame 0. Sample 0 of frame f reaches back to ADC sample
+pins moved. Frames begun earlier, whether complete and waiting for the frame
+queue, queued, being loaded or transformed, or still being acquired, are
+discarded and counted in ``PAUSED_FRAMES`` as well. Frame f of a sweep is taken
+to begin when its lane delivers sample 509 of frame f - 1, or at the sweep start
+for frame 0, also where frame f - 1 is lost. Sample 0 of frame f reaches back to ADC sample
 (512 f - 1) x 2^D of the sweep, and sample 509 of frame f - 1 leaves the lane
 at least 2^(D+1) - 2 D - 10 cycles before that sample arrives, so the first
 frame of a resumed strip holds only samples captured after the change. The

@@ -142,7 +142,11 @@ Runs
        march's last pattern, 0x5555_5555 at even and 0xAAAA_AAAA at odd macro
        addresses. A second run over the sweep's results, with a track read
        timed into the clear pass that follows it, leaves a zero track table,
-       and the read gives zero or the pattern. Prints
+       and the read gives zero or the pattern. In a third run, one-word
+       reads of 0x0FFF, 0x1FFF and 0x2FFF, each from a cleared
+       ``HOST_ERROR``, give 0 and leave it clear, although the frame fetches
+       a window word after them, while a window word, two words from 0x0FFF
+       and the last track word set it. Prints
        ``bist_cycles``, from the end of the start frame to ``bist_done``
      - requirement 3, exit criterion 2, R7
    * - ``+test=bist_fault +sram_fault``
@@ -212,7 +216,16 @@ Runs
        after its first frame and stops when its enable is cleared. A start
        condition that meets a running sweep sets ``START_MISSED``, keeps
        ``NEXT_START`` and lets the sweep end, and a W1C of ``OVERRUN`` leaves
-       ``START_MISSED`` set
+       ``START_MISSED`` set. Three more changes follow, each from a chip
+       reset at ``DECIM_LOG2`` = 4 with lanes that lose frames behind a lower
+       lane. In the first, a frame of link 1 is complete and queued when the
+       pins move; in the second, a frame of link 2 completes in the cycles of
+       the move; both must be paused, with link 0's resumed strip zero around
+       the DC beat. In the third, link 3's frame 8 begins about 85 us after
+       the move, behind its lost frame 7, and must start the resumed strip
+       with its tone. Each case checks first that the situation was reached
+       (strip counts before the write, the move's cycle against the frame
+       ends, ``LOST_FRAMES``), then ``STRIP_COUNT`` and ``PAUSED_FRAMES``
      - *Caracara-CSR specification*, sections Front-end changes between
        strips and Dechirp lane
    * - ``+test=strong``
@@ -264,6 +277,13 @@ cycles back before the change), and the ``bist`` run's chip reset in a
 march, datapath reset near its end and unmapped track-window reads (the
 macro check on every wrapper and ``u_tracks``, and 0xBAD0BAD0 from
 0x3040, 0x3041 and 0x307F).
+
+The checks of the next three repairs were seen to fail on commit 45163b0
+and to pass after the repair: the ``fe`` run's queued, completed and lost
+frame cases (6 errors, among them ``STRIP_COUNT`` 2 and ``PAUSED_FRAMES`` 0
+for link 1, where 1 and 1 are expected) and the ``bist`` run's one-word
+reads next to the windows (3 errors, ``STATUS`` 0x0A where 0x08 is
+expected).
 
 Known weaknesses
 ----------------
