@@ -220,8 +220,8 @@ Runs
        reset at ``DECIM_LOG2`` = 4 with lanes that lose frames behind a lower
        lane. In the first, a frame of link 1 is complete and queued when the
        pins move; in the second, a frame of link 2 completes in the cycles of
-       the move; both must be paused, with link 0's resumed strip zero around
-       the DC beat. In the third, link 3's frame 8 begins about 85 us after
+       the move. Both must be paused, and in the first, link 0's resumed strip
+       must be zero around the DC beat. In the third, link 3's frame 8 begins about 85 us after
        the move, behind its lost frame 7, and must start the resumed strip
        with its tone. Each case checks first that the situation was reached
        (strip counts before the write, the move's cycle against the frame
