@@ -113,15 +113,19 @@ dict for {name iterms} $slow_pins {
 puts "Clock buffers for slow register clock pins: $clock_buffers"
 
 # Repair setup, then hold
-# The new buffers are held apart from the setup repair, whose unbuffering
-# would take them out again, and freed for the hold repair, which buffers
-# their drivers' nets. The setup margin covers the rerouted nets. With
-# 0.05 ns the repair ended at +0.061 ns on its estimate and sign-off read
-# -0.109 ns on the same path (run eco-04).
+# The new buffers are held apart from the setup repair and freed for the
+# hold repair, which buffers their drivers' nets. The setup margin covers
+# the rerouted nets. With 0.05 ns the repair ended at +0.061 ns on its
+# estimate and sign-off read -0.109 ns on the same path (run eco-04).
+#
+# The repair only sizes and swaps pins here. Its first unbuffer move on the
+# routed design of commit 1e0315b stopped the stage with GRT-0703, where the
+# incremental router merges the routes of the two nets around the removed
+# buffer and finds no segment at one pin (run clean-11).
 if { $drv_buffers } {
   set_dont_touch $drv_cells
 }
-repair_timing -setup -setup_margin 0.2 -sequence $::routed_setup_moves
+repair_timing -setup -setup_margin 0.2 -sequence "sizeup,swap"
 if { $drv_buffers } {
   unset_dont_touch $drv_cells
 }
