@@ -449,3 +449,12 @@ tree, clocks are ideal and parasitics are estimated from placement.
      - n/a
      - 0 router violations; DRC not run
      - n/a
+   * - ``clean-11``
+     - 1e0315b
+     - the timing ECO, stopped on GRT-0703 in its first unbuffer move; figures from the routed database's extraction before the ECO
+     - -0.366
+     - -1.799
+     - -0.719
+     - 0
+     - 0 router violations; DRC not run
+     - n/a
