@@ -36,7 +36,15 @@ the whole `signoff run` with `--record` (runs/signoff.csv), the reports and
 views beside it, and the own checks. A whole `make signoff` of 9dbae2d from
 a clean clone has not been run.
 
-Main is ahead of release 1.3 in two places. The scan shift check follows a
+Main is ahead of release 1.3 in its RTL and flow, and no layout of main has
+been signed off. The RTL pauses every frame begun before a front-end change
+wherever the frame waits, also after a lost frame, and sets
+`STATUS.HOST_ERROR` only for a window word that a read frame has sent whole
+(1e0315b), with bench checks in the `fe` and `bist` runs that failed on the
+RTL before (*Caracara-CSR verification*). Run `clean-11`, a whole
+`make signoff` of 1e0315b from a clean clone, stopped in the timing ECO on
+GRT-0703, and the ECO's setup repair now sizes and swaps only (b20368a).
+Main also differs from release 1.3 in two places of the flow and checks. The scan shift check follows a
 chain through a buffered `test_mode` net (0a761ea); at 9dbae2d it stopped at
 the end of chain 0, and with the change it passed on `clean-10`'s final
 database. The setup round may buffer as well as size (41bc1a3): on a copy
