@@ -278,6 +278,13 @@ march, datapath reset near its end and unmapped track-window reads (the
 macro check on every wrapper and ``u_tracks``, and 0xBAD0BAD0 from
 0x3040, 0x3041 and 0x307F).
 
+The RTL and bench of commit b20368a, with the three repairs below, have no
+layout yet. On them the sign-off command's bench check passed all 12 runs,
+coverage gave 99.6% of lines and 98.4% of branches, and the mutant check
+caught 26 of 30 (87%) in the general draw and 16 of 20 (80%) in control
+logic, each run alone (``make bench``, ``make coverage``, ``make mutants``).
+Gate-level simulation of these RTL changes has not been run.
+
 The checks of the next three repairs were seen to fail on commit 45163b0
 and to pass after the repair: the ``fe`` run's queued, completed and lost
 frame cases (6 errors, among them ``STRIP_COUNT`` 2 and ``PAUSED_FRAMES`` 0
@@ -373,7 +380,8 @@ even words of ``u_fft1`` in the solid background, because that macro's fail
 bit then stays low. Every remaining
 survivor changes nothing at the pins, shows only with an input outside the
 specification or a fault that the specified march cannot find, or changes a
-detail that the specification leaves open, as listed below.
+detail that the specification leaves open. The list below is the draw on
+the RTL of commit b20368a.
 
 .. list-table::
    :header-rows: 1
@@ -386,6 +394,9 @@ detail that the specification leaves open, as listed below.
      - one more sample is written at the first ``adc_clk`` edge after the
        ADC reset is released, and the specification does not fix which
        sample is the first after a reset
+   * - general
+     - ``fft_engine``, ``pass_bit`` without reset
+     - every transform start loads it before it is used
    * - general
      - ``sync_2ff``, the first stage of a write pointer synchroniser without
        reset
@@ -409,8 +420,9 @@ detail that the specification leaves open, as listed below.
      - ``fft_loader``, ``load_addr`` without reset
      - the writer uses it only during a copy, which loads it first
    * - control
-     - ``adc_capture``, ``word_valid`` without reset
-     - as for ``word_valid`` stuck at 1
+     - ``reg_file``, ``bad_words`` not cleared by a write
+     - equivalent, because only a request that follows a sent word reads
+       the older flag, and the first request of every read frame clears it
 
 Failure test of the scan_out check
 ----------------------------------
