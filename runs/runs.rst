@@ -458,3 +458,12 @@ tree, clocks are ideal and parasitics are estimated from placement.
      - 0
      - 0 router violations; DRC not run
      - n/a
+   * - ``clean-12``
+     - b20368a
+     - the timing ECO's antenna rounds, unfinished at the landing; figures from the routed database's extraction before the ECO, as in ``clean-11``
+     - -0.366
+     - -1.799
+     - -0.719
+     - 0
+     - 0 router violations; DRC not run
+     - n/a

@@ -44,6 +44,11 @@ wherever the frame waits, also after a lost frame, and sets
 RTL before (*Caracara-CSR verification*). Run `clean-11`, a whole
 `make signoff` of 1e0315b from a clean clone, stopped in the timing ECO on
 GRT-0703, and the ECO's setup repair now sizes and swaps only (b20368a).
+Run `clean-12`, a whole `make signoff` of b20368a from a clean clone, got
+through the ECO's repairs (+0.049 ns of setup and +0.098 ns of hold on its
+estimate) and was in the ECO's antenna rounds when this was written, with no
+sign-off result (runs/). Until a layout of the repaired RTL is signed off,
+the figures below are those of release 1.3.
 Main also differs from release 1.3 in two places of the flow and checks. The scan shift check follows a
 chain through a buffered `test_mode` net (0a761ea); at 9dbae2d it stopped at
 the end of chain 0, and with the change it passed on `clean-10`'s final
@@ -146,7 +151,7 @@ legalisation (`make chains`, without the placement repair), then
 `signoff run --early` and the floorplan check on that database, each part
 with its own log in build/ci/ and its thread count pinned for a 15-core
 machine. Continuous integration of the last landing before these changes
-passed in 996 s. Mutants is the long part. The placement repair and every
+passed in 505 s. Mutants is the long part. The placement repair and every
 later stage run only in `make signoff`.
 
 `make model` runs the reference model's self-checks and writes the bench
