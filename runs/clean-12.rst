@@ -7,8 +7,9 @@ clone of commit b20368a with an empty HOME: the RTL of run ``clean-11``
 repair only sizes and swaps pins. It was started at 19:05 on a machine
 whose other cores ran the continuation of ``clean-11`` on 4 threads for the
 first 40 minutes and, later, the mutant and coverage checks of the bench.
-It had not reached sign-off when the work was landed, so there is no final
-layout, no picture and no sign-off result.
+It was stopped in the ECO's antenna rounds at the landing, because the
+rest could not finish in the time left, so there is no final layout, no
+picture and no sign-off result.
 
 Stages
 ------
@@ -38,7 +39,7 @@ Stages
        buffers and 126 hold buffers; setup -0.366 ns on 45 endpoints before,
        +0.049 ns and hold +0.098 ns legalised on the estimate. Its reroute
        reached 0 router violations and was in its antenna rounds (4 nets
-       left after the first) at the landing
+       left after the first) when the run was stopped
 
 Every figure up to the ECO's estimate equals that of ``clean-11`` on 8
 threads, so the flow gives the same layout at either thread count.

@@ -46,7 +46,7 @@ RTL before (*Caracara-CSR verification*). Run `clean-11`, a whole
 GRT-0703, and the ECO's setup repair now sizes and swaps only (b20368a).
 Run `clean-12`, a whole `make signoff` of b20368a from a clean clone, got
 through the ECO's repairs (+0.049 ns of setup and +0.098 ns of hold on its
-estimate) and was in the ECO's antenna rounds when this was written, with no
+estimate) and was stopped in the ECO's antenna rounds, with no
 sign-off result (runs/). Until a layout of the repaired RTL is signed off,
 the figures below are those of release 1.3.
 Main also differs from release 1.3 in two places of the flow and checks. The scan shift check follows a
