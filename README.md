@@ -49,8 +49,10 @@ through the ECO's repairs (+0.049 ns of setup and +0.098 ns of hold on its
 estimate) and was stopped in the ECO's antenna rounds, with no
 sign-off result (runs/). Until a layout of the repaired RTL is signed off,
 the figures below are those of release 1.3.
-Main also differs from release 1.3 in two places of the flow and checks. The scan shift check follows a
-chain through a buffered `test_mode` net (0a761ea); at 9dbae2d it stopped at
+
+Main also differs from release 1.3 in two places of the flow and checks.
+The scan shift check follows a chain through a buffered `test_mode` net
+(0a761ea); at 9dbae2d it stopped at
 the end of chain 0, and with the change it passed on `clean-10`'s final
 database. The setup round may buffer as well as size (41bc1a3): on a copy
 of `clean-10`'s hold-stage database that gave +0.162 ns of setup and
