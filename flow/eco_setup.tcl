@@ -66,6 +66,66 @@ puts "Shift hold delay cells: $shift_delays of [llength $shift_entries] pins"
 # the timing ECO.
 repair_timing -setup -setup_margin 0.15 -sequence "sizeup,swap,buffer"
 
+# Take out the chains of single-fanout buffers that the buffering strung
+# In run clean-13 the buffer move strung 39 sg13g2_buf_1 cells in series
+# on one net of the detector's accumulator path. Stacked at the driver they
+# cost 0.093 ns each on the estimate and the path read +0.098 ns, but
+# legalisation spread them over up to 125 um, each picked up about 0.01 pF
+# of wire, and the routed path read -2.19 ns. Every new buffer that drives
+# only another new buffer, or is driven only by one, in a chain of four or
+# more, is removed, and the sizing and pin swaps run again without buffering.
+# On that stage's database this left +0.149 ns of setup after legalisation.
+proc new_buffer_chains { min_length } {
+  set new [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if { ![dict exists $::eco_masters $name] && [string match rebuffer* $name] } {
+      dict set new $name $inst
+    }
+  }
+  set next [dict create]
+  set has_prev [dict create]
+  dict for {name inst} $new {
+    set loads {}
+    foreach iterm [$inst getITerms] {
+      if { ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" } continue
+      foreach load [[$iterm getNet] getITerms] {
+        if { [$load isInputSignal] } { lappend loads [[$load getInst] getName] }
+      }
+    }
+    if { [llength $loads] == 1 && [dict exists $new [lindex $loads 0]] } {
+      dict set next $name [lindex $loads 0]
+      dict set has_prev [lindex $loads 0] 1
+    }
+  }
+  set chained {}
+  dict for {name inst} $new {
+    if { [dict exists $has_prev $name] } continue
+    set chain [list $name]
+    while { [dict exists $next [lindex $chain end]] } {
+      lappend chain [dict get $next [lindex $chain end]]
+    }
+    if { [llength $chain] >= $min_length } {
+      puts "Buffer chain from $name: [llength $chain] cells"
+      lappend chained {*}$chain
+    }
+  }
+  return $chained
+}
+set chained [new_buffer_chains 4]
+puts "New buffers in chains of four or more: [llength $chained]"
+if { [llength $chained] > 0 } {
+  # remove_buffers with no name removes every buffer, so it runs only here
+  remove_buffers {*}$chained
+  set left [llength [new_buffer_chains 4]]
+  if { $left > 0 } {
+    error "$left new buffers are still in chains after their removal"
+  }
+  puts "Nets estimated again after the chains' removal: [estimate_eco_nets]"
+  report_worst_slack -max -digits 3
+  repair_timing -setup -setup_margin 0.15 -sequence "sizeup,swap"
+}
+
 # Restore hold where a faster cell took it
 repair_timing -hold -hold_margin $::routed_hold_margin -setup_margin 0.05
 
