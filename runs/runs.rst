@@ -467,3 +467,21 @@ tree, clocks are ideal and parasitics are estimated from placement.
      - 0
      - 0 router violations; DRC not run
      - n/a
+   * - ``clean-13``
+     - 8f1d6f6
+     - whole ``make signoff`` from a clean clone, to the final database and GDS; the setup round's buffer move strung 39 buffers on one path, and the ``signoff run`` was stopped after 9 checks (8 passed, ``size`` open); figures from the flow's report of the extracted final database
+     - -2.191
+     - -5.858
+     - +0.100 on the estimate
+     - 0
+     - 0 router violations; DRC not run
+     - 1.134
+   * - ``clean-14``
+     - d289ff8
+     - ``clean-13``'s databases to the hold stage, the setup round without the buffer chain, final, GDS, ``signoff run`` unfinished at the landing: setup -0.197 ns on one endpoint, ``clocks`` failed on shift port skew (1.50 ns against 1.2); gatesim, equiv, bench, coverage, mutants, ir passed
+     - -0.197
+     - -0.197
+     - met
+     - 0
+     - 0 router violations; DRC not finished
+     - 1.134

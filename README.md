@@ -41,14 +41,16 @@ been signed off. The RTL pauses every frame begun before a front-end change
 wherever the frame waits, also after a lost frame, and sets
 `STATUS.HOST_ERROR` only for a window word that a read frame has sent whole
 (1e0315b), with bench checks in the `fe` and `bist` runs that failed on the
-RTL before (*Caracara-CSR verification*). Run `clean-11`, a whole
-`make signoff` of 1e0315b from a clean clone, stopped in the timing ECO on
-GRT-0703, and the ECO's setup repair now sizes and swaps only (b20368a).
-Run `clean-12`, a whole `make signoff` of b20368a from a clean clone, got
-through the ECO's repairs (+0.049 ns of setup and +0.098 ns of hold on its
-estimate) and was stopped in the ECO's antenna rounds, with no
-sign-off result (runs/). Until a layout of the repaired RTL is signed off,
-the figures below are those of release 1.3.
+RTL before (*Caracara-CSR verification*). Run `clean-13`, a whole
+`make signoff` of 8f1d6f6 from a clean clone, reached the GDS, but the
+setup round's buffer move strung 39 buffers on one path (-2.19 ns). The
+setup round now removes such chains (d289ff8). Run `clean-14`, `clean-13`'s
+databases to the hold stage with that round, missed setup by -0.197 ns on
+one endpoint and failed the `shift` port skew at the slow corner (1.50 ns
+against 1.2), and its `signoff run` had not finished DRC, LVS and the own
+checks at the landing. Its gate-level simulation (24 of 24), equivalence,
+bench, coverage, mutants and IR drop passed (runs/). Until a layout of the
+repaired RTL is signed off, the figures below are those of release 1.3.
 
 Main also differs from release 1.3 in two places of the flow and checks.
 The scan shift check follows a chain through a buffered `test_mode` net
