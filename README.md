@@ -155,7 +155,7 @@ legalisation (`make chains`, without the placement repair), then
 `signoff run --early` and the floorplan check on that database, each part
 with its own log in build/ci/ and its thread count pinned for a 15-core
 machine. Continuous integration of the last landing before these changes
-passed in 505 s. Mutants is the long part. The placement repair and every
+passed in 1,047 s. Mutants is the long part. The placement repair and every
 later stage run only in `make signoff`.
 
 `make model` runs the reference model's self-checks and writes the bench
