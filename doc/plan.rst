@@ -593,9 +593,9 @@ Size
 
 The plan estimates the design at about 31,000 cells. The specification's
 size limit is 1.5 times that in logic cells, buffers and ties aside, which
-is 46,500. The synthesised netlist of the current RTL (run clean-09, commit
-453e415) holds the cells below, counted by cell name, and misses the limit
-by 9,308 cells. The 64 pads and the nine macros are left out. Buffers are
+is 46,500. The synthesised netlist of the current RTL (run clean-14, commit
+d289ff8) holds the cells below, counted by cell name, and misses the limit
+by 9,993 cells. The 64 pads and the nine macros are left out. Buffers are
 the ``sg13g2_buf`` and ``sg13g2_dlygate`` cells, and ties are
 ``sg13g2_tiehi`` and ``sg13g2_tielo``.
 
@@ -605,11 +605,11 @@ the ``sg13g2_buf`` and ``sg13g2_dlygate`` cells, and ties are
    * - Standard cells
      - Count
    * - logic cells without buffers and ties
-     - 55,808 (limit 46,500)
+     - 56,493 (limit 46,500)
    * - logic cells with buffers and ties
-     - 115,797
+     - 117,000
    * - flip-flops (``sg13g2_dfrbpq_1``)
-     - 7,848
+     - 7,852
 
 The count is far above the estimate, mainly because of the lanes' CIC state
 and multipliers and the FFT's multipliers (run synth-01), and synthesis
