@@ -11,11 +11,85 @@ set block [ord::get_db_block]
 global_route -congestion_iterations 100 -verbose \
   -congestion_report_file $::env(FLOW_BUILD)/6_4_congestion.rpt
 
+# Estimate parasitics from the global routes
+estimate_parasitics -global_routing
+
+# Strengthen the tree buffers ahead of late registers on routed wires
+# The tree is built on placement estimates, which know no macros. In run
+# clean-14 a tree net crossed the east SRAM row, and 61 tracker registers
+# behind it came 1.50 ns after the mean in shift at the slow corner, against
+# 1.2 ns. On the same tree's global routes they read 1.29 ns after the mean
+# of the clk registers in func, where the placement estimate gave their
+# branch about 0.4 ns. Each register later than late_limit after the mean of
+# the clk registers is traced up through its clock gates, and every tree
+# buffer on the way whose net gives a load an edge slower than slew_floor
+# takes the next drive strength. A stronger buffer makes its branch
+# earlier, so only late branches are touched. Each round routes the changed
+# nets again and estimates them anew.
+source $::env(CARACARA_ROOT)/flow/clock_balance.tcl
+set late_limit 0.5e-9
+set slew_floor 0.25
+set next_size {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+set clk_pins {}
+foreach pin [register_clock_sinks] {
+  if { [get_full_name [lindex [get_property $pin clocks] 0]] eq "clk" } {
+    lappend clk_pins $pin
+  }
+}
+if { [llength $clk_pins] < 1000 } {
+  error "only [llength $clk_pins] clk registers found"
+}
+for { set round 0 } { $round < 4 } { incr round } {
+  set mean [mean_arrival $clk_pins]
+  set late {}
+  set latest 0.0
+  foreach pin $clk_pins {
+    set lateness [expr {[dict get [rise_arrivals $pin] slow] - $mean}]
+    set latest [expr {max($latest, $lateness)}]
+    if { $lateness > $late_limit } {
+      lappend late $pin
+    }
+  }
+  puts [format "Late clock round %d: mean %.3f ns, %d registers over %.2f ns after it, latest %+.3f ns" \
+    $round [expr {$mean * 1e9}] [llength $late] [expr {$late_limit * 1e9}] [expr {$latest * 1e9}]]
+  set chosen [dict create]
+  foreach pin $late {
+    set iterm [sta::sta_to_db_pin $pin]
+    while { [set driver [[$iterm getNet] getFirstOutput]] ne "NULL" } {
+      set inst [$driver getInst]
+      if { [clock_gate $inst] } {
+        set iterm [$inst findITerm CLK]
+        continue
+      }
+      if { ![tree_buffer $inst] } break
+      set master [[$inst getMaster] getName]
+      if { [dict exists $next_size $master] && ![dict exists $chosen [$inst getName]] } {
+        set slowest 0.0
+        foreach load [net_loads [$driver getNet]] {
+          set slowest [expr {max($slowest, [get_property [sta_pin $load] slew_max_rise])}]
+        }
+        if { $slowest > $slew_floor } {
+          dict set chosen [$inst getName] $inst
+        }
+      }
+      set iterm [$inst findITerm A]
+    }
+  }
+  if { [dict size $chosen] == 0 } break
+  global_route -start_incremental
+  dict for {name inst} $chosen {
+    set master [[$inst getMaster] getName]
+    $inst swapMaster [[ord::get_db] findMaster [dict get $next_size $master]]
+    puts "  $name: $master to [dict get $next_size $master]"
+  }
+  global_route -end_incremental -congestion_report_file $::env(FLOW_BUILD)/6_4_congestion_clock.rpt
+  estimate_parasitics -global_routing
+}
+
 # Report timing on routed parasitics
 # Slew and capacitance were repaired at placement and after the tree. Run on
 # routed parasitics, repair_design legalised after every few buffers and
 # had not finished after 30 minutes, so it is left out here.
-estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
