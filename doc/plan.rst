@@ -78,6 +78,16 @@ flow's tree stage changes only the layout:
   it that arrives ahead of the mean of the ``clk`` registers by the depth
   of the mux's own branch and 0.15 ns for the mux, so that in ``shift`` its
   registers arrive with the rest.
+* The tree builder's own long-wire repair is not used: it buffered a tree
+  net whose leaves lay on both sides of the east SRAM row from a point north
+  of the row, and a leaf south of the row behind that buffer came 1.50 ns
+  after the mean in ``shift`` (run clean-14).
+* At global routing, where the tree's wires around the macros are first
+  seen, every ``clk`` register more than 0.5 ns after the mean of the
+  ``clk`` registers at the slow corner is traced up through its clock
+  gates, and each tree buffer on the way whose net gives a load an edge
+  slower than 0.25 ns takes the next drive strength, up to
+  ``sg13g2_buf_16``, for four rounds at most.
 
 Run ``clean-10`` gives, by the flow's clock report on the final database in
 ``func`` (the cells from the pad by the own script of run ``clock-04`` on

@@ -14,6 +14,24 @@ global_route -congestion_iterations 100 -verbose \
 # Estimate parasitics from the global routes
 estimate_parasitics -global_routing
 
+# Report timing on routed parasitics
+# Slew and capacitance were repaired at placement and after the tree. Run on
+# routed parasitics, repair_design legalised after every few buffers and
+# had not finished after 30 minutes, so it is left out here.
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+
+# Repair setup on routed parasitics
+# Hold is left to the tree stage before and the ECO after. Here its repair
+# inserted 8 buffers in clean-02 and ran over an hour on 420 endpoints
+# without finishing in clean-04.
+repair_timing -setup -sequence $::routed_setup_moves
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(FLOW_BUILD)/6_4_congestion_timing.rpt
+estimate_parasitics -global_routing
+
 # Strengthen the tree buffers ahead of late registers on routed wires
 # The tree is built on placement estimates, which know no macros. In run
 # clean-14 a tree net crossed the east SRAM row, and 61 tracker registers
@@ -24,8 +42,10 @@ estimate_parasitics -global_routing
 # the clk registers is traced up through its clock gates, and every tree
 # buffer on the way whose net gives a load an edge slower than slew_floor
 # takes the next drive strength. A stronger buffer makes its branch
-# earlier, so only late branches are touched. Each round routes the changed
-# nets again and estimates them anew.
+# earlier, so only late branches are touched. Each round legalises, routes
+# the changed nets again and estimates them anew. The pass follows the setup
+# repair: a master swapped outside the repair leaves the estimator's state
+# open, and a repair after it stops on EST-0104.
 source $::env(CARACARA_ROOT)/flow/clock_balance.tcl
 set late_limit 0.5e-9
 set slew_floor 0.25
@@ -82,26 +102,11 @@ for { set round 0 } { $round < 4 } { incr round } {
     $inst swapMaster [[ord::get_db] findMaster [dict get $next_size $master]]
     puts "  $name: $master to [dict get $next_size $master]"
   }
+  detailed_placement
   global_route -end_incremental -congestion_report_file $::env(FLOW_BUILD)/6_4_congestion_clock.rpt
   estimate_parasitics -global_routing
 }
 
-# Report timing on routed parasitics
-# Slew and capacitance were repaired at placement and after the tree. Run on
-# routed parasitics, repair_design legalised after every few buffers and
-# had not finished after 30 minutes, so it is left out here.
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-report_tns -digits 3
-
-# Repair setup on routed parasitics
-# Hold is left to the tree stage before and the ECO after. Here its repair
-# inserted 8 buffers in clean-02 and ran over an hour on 420 endpoints
-# without finishing in clean-04.
-repair_timing -setup -sequence $::routed_setup_moves
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $::env(FLOW_BUILD)/6_4_congestion_timing.rpt
 
 # Protect gates from antenna charge
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
