@@ -155,8 +155,10 @@ $(FLOW_BUILD)/6_7_hold.odb: $(FLOW_BUILD)/6_6_eco.odb $(FLOW_BUILD)/6_6_eco_slow
 
 # Setup round on the hold stage's extraction
 $(FLOW_BUILD)/6_8_setup.odb: $(FLOW_BUILD)/6_7_hold.odb $(FLOW_BUILD)/6_7_hold_slow.spef \
-                             $(FLOW_BUILD)/6_7_hold_shift_hold.txt $(CARACARA_ROOT)/flow/eco_setup.tcl
+                             $(FLOW_BUILD)/6_7_hold_shift_hold.txt $(CARACARA_ROOT)/flow/eco_setup.tcl \
+                             $(CARACARA_ROOT)/flow/wire_scale.tcl
 	@echo Running 6_setup
+	@$(OPENROAD) -log $(FLOW_BUILD)/6_8_wire_scale.log $(CARACARA_ROOT)/flow/wire_scale.tcl
 	@$(OPENROAD) -log $(FLOW_BUILD)/6_8_setup.log $(CARACARA_ROOT)/flow/eco_setup.tcl
 
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/6_8_setup.odb $(CARACARA_ROOT)/flow/final.tcl
