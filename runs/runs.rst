@@ -485,3 +485,21 @@ tree, clocks are ideal and parasitics are estimated from placement.
      - 0
      - 0 router violations; DRC not finished
      - 1.134
+   * - ``clean-15``
+     - 026e22b
+     - clean clone to global route, stopped in detailed routing: the builder's long-wire repair had hung a leaf south of the east SRAM row on a buffer north of it, +1.29 ns after the ``clk`` mean on the global routes
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - not run
+     - n/a
+   * - ``clean-16``
+     - 66e9ad4
+     - ``clean-15``'s databases to placement, the tree without the long-wire repair, late branches strengthened at global route, the scaled setup round, final, GDS, ``signoff run``: every timing item met; slack and clocks failed only on the stale pending rows; figures from the flow's report of the extracted final database
+     - +0.131
+     - 0.000
+     - +0.064 (shift)
+     - 0
+     - 0 router violations; see clean-16.rst
+     - 1.125

@@ -9,64 +9,46 @@ propagation modes per link with their band edges and maximum usable frequency.
 Configuration and readout go over SPI. The chip is one flat level with nine
 SRAM macros and a 64-pad ring.
 
-<img src="runs/figures/clean-10.png" alt="Final layout of run clean-10" width="360">
+<img src="runs/figures/clean-16.png" alt="Final layout of run clean-16" width="360">
 
-The picture is the final layout of run `clean-10` (see runs/), with the
+The picture is the final layout of run `clean-16` (see runs/), with the
 TopMetal straps hidden: macro rows in the bands of the plan, flush with the
 west and east core edges, seal ring and fill.
 
 ## Status
 
-The design is **not signed off**. Release 1.3 is commit 9dbae2d, the layout
-of run `clean-10`: the RTL with the four repairs of the sweep-start lane
-state, front-end changes at a strip boundary, the BIST enable at a chip
-reset and after a datapath reset, and the track-window decode, with each
-`scan_out` pad gated by `test_mode` in the main flow. Run `clean-10`
-ended **SIGNOFF FAIL**: 25 checks passed, `slack` failed on setup alone
-(-0.085 ns on one path at the slow corner), and `size` and `routing` stayed
-open on their pending rows. Every own check passed, the scan shift check
-with the change named below.
+The design is **not signed off**. Release 1.3 (commit 9dbae2d, run
+`clean-10`) is the last layout whose whole `signoff run` finished: it
+ended SIGNOFF FAIL on setup (-0.085 ns), and its RTL still has the three
+faults that main mends (a frame complete at a front-end change starts the
+resumed strip, a frame begun after a change is paused behind a lost frame,
+and a one-word read next to a memory window sets `STATUS.HOST_ERROR`
+during BIST).
 
-Run `clean-10` is `make signoff NUM_CORES=10 SIGNOFF_JOBS=10` at commit
-9dbae2d in a copy of run `clean-09`'s build folder. `clean-09` ran every
-stage from a clean clone of 453e415 with an empty HOME; `clean-10` took
-its databases up to the hold stage, whose inputs 9dbae2d leaves as they
-were, and ran the new setup round, the final stage, seal ring and fill,
-the whole `signoff run` with `--record` (runs/signoff.csv), the reports and
-views beside it, and the own checks. A whole `make signoff` of 9dbae2d from
-a clean clone has not been run.
+Run `clean-16` is the layout of main's RTL (1e0315b) with the flow of
+66e9ad4: the tree builder's long-wire repair left out, late clock branches
+strengthened at global routing, and the setup round's estimate of the nets
+that it touches scaled to the routed wires. Its final database meets setup
+and hold in every mode and corner: the flow's report on the final
+extraction reads +0.131 ns of setup in func and bist and +0.064 ns of hold
+worst (shift), and in shift the latest register is 0.56 ns after the mean
+at the slow corner (1.50 ns in run `clean-14`). Its `signoff run` passed
+design, structure, antenna, placement, equiv, grid, bench, crossings,
+parasitics, electrical, corners, macros, exceptions, constrained, sdc and
+coverage; `slack` and `clocks` failed only on the pending rows of the
+setup and port-skew misses of run `clean-14`, under which nothing failed
+any more, and those rows are now removed (8bd3251). `size` and `routing`
+stay open on their pending rows. The figures of the checks still running at
+the landing are in runs/clean-16.rst. `clean-16` took run `clean-15`'s
+databases up to placement, and two stages were run again after they
+stopped on an estimator error, so it is not one uninterrupted `make
+signoff` from a clean clone; none has been run of 66e9ad4.
 
-Main is ahead of release 1.3 in its RTL and flow, and no layout of main has
-been signed off. The RTL pauses every frame begun before a front-end change
-wherever the frame waits, also after a lost frame, and sets
-`STATUS.HOST_ERROR` only for a window word that a read frame has sent whole
-(1e0315b), with bench checks in the `fe` and `bist` runs that failed on the
-RTL before (*Caracara-CSR verification*). Run `clean-13`, a whole
-`make signoff` of 8f1d6f6 from a clean clone, reached the GDS, but the
-setup round's buffer move strung 39 buffers on one path (-2.19 ns). The
-setup round now removes such chains (d289ff8). Run `clean-14`, `clean-13`'s
-databases to the hold stage with that round, missed setup by -0.197 ns on
-one endpoint and failed the `shift` port skew at the slow corner (1.50 ns
-against 1.2), and its `signoff run` had not finished DRC, LVS and the own
-checks at the landing. Its gate-level simulation (24 of 24), equivalence,
-bench, coverage, mutants and IR drop passed (runs/). Until a layout of the
-repaired RTL is signed off, the figures below are those of release 1.3.
-
-Main also differs from release 1.3 in two places of the flow and checks.
-The scan shift check follows a chain through a buffered `test_mode` net
-(0a761ea); at 9dbae2d it stopped at
-the end of chain 0, and with the change it passed on `clean-10`'s final
-database. The setup round may buffer as well as size (41bc1a3): on a copy
-of `clean-10`'s hold-stage database that gave +0.162 ns of setup and
-+0.033 ns of hold in every mode and corner, by `signoff run --only slack`
-alone (run `setup-01`). No whole sign-off of a layout with that round has
-been run, so the setup miss below stands.
-
-| Open item | Figure in `clean-10` | Cause | Stands in |
+| Open item | Figure | Cause | Stands in |
 |---|---|---|---|
-| `slack:setup/func` and `setup/bist`, slow | -0.085 ns, one endpoint | `u_detector/close_link[1]` to `u_detector/strip_count[31]` through the strip counter's 32-bit increment, with an `and3_2` (the kit's largest AND3) driving 0.38 pF in 0.84 ns. The setup round after the hold stage only sized and swapped cells and left this path as it was | none |
-| `size:cells` | 55,808 logic cells, buffers and ties aside, against 46,500 (1.5 times the planned 31,000) | the four lanes' CIC state and mixers and the FFT's multipliers; synthesis already maps for area. At 56% utilisation the die is 2,640 um square against the planned 2,525 um, 0.59 mm2 (9.3%) more | none (*Caracara-CSR specification*, section Size) |
-| `routing:top_layer` (`tool:` row) | 40 nets above Metal5, each a signal port on its TopMetal2 bond pad | the item counts port pins, and the ports of a pad-ring chip are its bond pads | the own check `top_layer`: 71,480 routed signal nets, none with a wire or via above Metal5 |
+| Whole sign-off of main | `clean-16`: every timing item met, the rest as in runs/clean-16.rst | no uninterrupted `make signoff` of main from a clean clone has been run | none |
+| `size:cells` | 56,493 logic cells, buffers and ties aside, against 46,500 (1.5 times the planned 31,000) | the four lanes' CIC state and mixers and the FFT's multipliers; synthesis already maps for area. At 56% utilisation the die is 2,640 um square against the planned 2,525 um, 0.59 mm2 (9.3%) more | none (*Caracara-CSR specification*, section Size) |
+| `routing:top_layer` (`tool:` row) | 40 nets above Metal5, each a signal port on its TopMetal2 bond pad | the item counts port pins, and the ports of a pad-ring chip are its bond pads | the own check `top_layer`: 71,480 routed signal nets in `clean-10`, none with a wire or via above Metal5 |
 
 Also open, outside the sign-off command: the clock skew and clock power
 aims of release 1.1's tree (runs `clock-02` and `clock-04`), Liberty views
@@ -75,6 +57,9 @@ weaknesses that probes found outside the bench (*Caracara-CSR
 verification*, section Known weaknesses), among them bin 0 of the first
 sweep after a chip reset, which differs from the reference model.
 
+The table below gives release 1.3's figures; only the rows marked
+`clean-16` come from the new layout.
+
 ## Targets and results of `clean-10`
 
 Every figure in this table comes from run `clean-10` at commit 9dbae2d,
@@ -82,6 +67,9 @@ from the check named in the last column.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
+| Setup, slow corner, func and bist, `clean-16` | no negative slack | +0.131 ns (flow report on the final extraction); `slack` fails under no item but the removed pending rows | `slack`, flow report |
+| Hold, every mode and corner, `clean-16` | no negative slack | +0.064 ns worst (shift), func +0.100 ns (flow report) | `slack`, flow report |
+| Port skew in shift, slow, `clean-16` | 1.2 ns after the mean | 0.56 ns (latest of 7,854 registers, flow's clock report) | `clocks`, flow report |
 | Setup, slow corner, func and bist | no negative slack | **-0.085 ns**, 1 endpoint | `slack` |
 | Hold, every mode and corner | no negative slack | +0.033 ns worst (shift, fast); func +0.232, +0.149, +0.099 ns at slow, typical, fast | `slack` |
 | Recovery and removal | no negative slack | met | `slack` |
@@ -126,7 +114,7 @@ report, where the earlier check counted 1.87%), and release 1.0 (run
 
 | Criterion | Result | Run |
 |---|---|---|
-| Functional, scan shift and BIST modes close at both corners with the margins | **missed**: setup -0.085 ns on one path in func and bist at the slow corner; hold met in every mode and corner (+0.033 ns) | `clean-10` |
+| Functional, scan shift and BIST modes close at both corners with the margins | met on `clean-16` (setup +0.131 ns, hold +0.064 ns, by the flow's report and `slack`), which is not a whole sign-off; missed on release 1.3 (setup -0.085 ns, `clean-10`) | `clean-16`, `clean-10` |
 | Netlist simulation shows BIST passing on all nine macros in under 20,000 cycles | passes, 10,248 cycles, on the synthesized and final netlists | `clean-10` gatesim |
 | The two-mode sweep reports the expected mode delays and MUF | passes against the reference model, RTL and netlists | `clean-10` bench and gatesim, `make full_sweep` |
 
@@ -155,7 +143,7 @@ legalisation (`make chains`, without the placement repair), then
 `signoff run --early` and the floorplan check on that database, each part
 with its own log in build/ci/ and its thread count pinned for a 15-core
 machine. Continuous integration of the last landing before these changes
-passed in 1,047 s. Mutants is the long part. The placement repair and every
+passed in 972 s. Mutants is the long part. The placement repair and every
 later stage run only in `make signoff`.
 
 `make model` runs the reference model's self-checks and writes the bench
