@@ -90,3 +90,46 @@ Clock arrivals of the 7,854 registers in ``shift`` at the slow corner:
 The setup round's own estimate read -0.114 ns after legalisation, on the
 slow corner's estimate scaled up by 1.173; routed and extracted, the same
 paths read +0.131 ns.
+
+Sign-off
+--------
+
+``make signoff`` ran the whole ``signoff run`` (signoff 1.6d) with
+``--record`` at 66e9ad4, whose signoff/pending still
+held the setup and port-skew rows of run ``clean-14``. Lines read before
+the landing::
+
+    PASS  design       14 of 14 items passed
+    OPEN  size         1 of 2 items passed (pending row, 56,493 cells)
+    PASS  structure    7 of 7 items passed
+    PASS  antenna      1 of 1 items passed
+    PASS  placement    3 of 3 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  grid         11 of 11 items passed
+    PASS  bench        17 of 17 items passed (47 s for the runs together)
+    PASS  crossings    14 of 14 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  electrical   28 of 28 items passed
+    PASS  corners      15 of 15 items passed
+    FAIL  slack        63 of 65 items passed
+            fail pending/setup/func/slow_1p08V_125C: nothing fails under the pending row ...: remove the row
+            fail pending/setup/bist/slow_1p08V_125C: nothing fails under the pending row ...: remove the row
+    PASS  macros       15 of 15 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  constrained  26 of 26 items passed
+    FAIL  clocks       27 of 28 items passed
+            fail pending/port_skew/shift/slow_1p08V_125C/clk: nothing fails under the pending row ...: remove the row
+    PASS  sdc          31 of 31 items passed
+    PASS  coverage     3 of 3 items passed
+    OPEN  routing      5 of 6 items passed (the tool: row top_layer)
+    PASS  power        5 of 5 items passed
+
+8bd3251 removed the three rows, and ``signoff run --only slack,clocks``
+at that commit on the same final database (its own ``--out``) read::
+
+    PASS  slack        63 of 63 items passed
+    PASS  clocks       27 of 27 items passed
+    figures: period_ns=8.474 setup_slack_ns=0.13053 hold_slack_ns=0.06434
+
+The bond diagram (``make bond-diagram``) drew 64 wires with 56 over 2.5 mm,
+as from run ``clean-10``'s database; the pads have not moved.

@@ -37,7 +37,9 @@ design, structure, antenna, placement, equiv, grid, bench, crossings,
 parasitics, electrical, corners, macros, exceptions, constrained, sdc and
 coverage; `slack` and `clocks` failed only on the pending rows of the
 setup and port-skew misses of run `clean-14`, under which nothing failed
-any more, and those rows are now removed (8bd3251). `size` and `routing`
+any more. Those rows are now removed (8bd3251), and at that commit
+`signoff run --only slack,clocks` of the same final database passed both
+(setup +0.131 ns, hold +0.064 ns). `size` and `routing`
 stay open on their pending rows. The figures of the checks still running at
 the landing are in runs/clean-16.rst. `clean-16` took run `clean-15`'s
 databases up to placement, and two stages were run again after they
@@ -67,9 +69,9 @@ from the check named in the last column.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup, slow corner, func and bist, `clean-16` | no negative slack | +0.131 ns (flow report on the final extraction); `slack` fails under no item but the removed pending rows | `slack`, flow report |
-| Hold, every mode and corner, `clean-16` | no negative slack | +0.064 ns worst (shift), func +0.100 ns (flow report) | `slack`, flow report |
-| Port skew in shift, slow, `clean-16` | 1.2 ns after the mean | 0.56 ns (latest of 7,854 registers, flow's clock report) | `clocks`, flow report |
+| Setup, slow corner, func and bist, `clean-16` | no negative slack | +0.131 ns | `slack` at 8bd3251 |
+| Hold, every mode and corner, `clean-16` | no negative slack | +0.064 ns worst (shift); func +0.100 ns by the flow's report | `slack` at 8bd3251 |
+| Port skew in shift, slow, `clean-16` | 1.2 ns after the mean | 0.56 ns (latest of 7,854 registers, flow's clock report) | `clocks` at 8bd3251 passes |
 | Setup, slow corner, func and bist | no negative slack | **-0.085 ns**, 1 endpoint | `slack` |
 | Hold, every mode and corner | no negative slack | +0.033 ns worst (shift, fast); func +0.232, +0.149, +0.099 ns at slow, typical, fast | `slack` |
 | Recovery and removal | no negative slack | met | `slack` |
@@ -114,7 +116,7 @@ report, where the earlier check counted 1.87%), and release 1.0 (run
 
 | Criterion | Result | Run |
 |---|---|---|
-| Functional, scan shift and BIST modes close at both corners with the margins | met on `clean-16` (setup +0.131 ns, hold +0.064 ns, by the flow's report and `slack`), which is not a whole sign-off; missed on release 1.3 (setup -0.085 ns, `clean-10`) | `clean-16`, `clean-10` |
+| Functional, scan shift and BIST modes close at both corners with the margins | met on `clean-16` (setup +0.131 ns, hold +0.064 ns, `slack` and `clocks` pass), which is not a whole sign-off; missed on release 1.3 (setup -0.085 ns, `clean-10`) | `clean-16`, `clean-10` |
 | Netlist simulation shows BIST passing on all nine macros in under 20,000 cycles | passes, 10,248 cycles, on the synthesized and final netlists | `clean-10` gatesim |
 | The two-mode sweep reports the expected mode delays and MUF | passes against the reference model, RTL and netlists | `clean-10` bench and gatesim, `make full_sweep` |
 
