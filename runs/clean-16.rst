@@ -123,6 +123,11 @@ the landing::
     PASS  coverage     3 of 3 items passed
     OPEN  routing      5 of 6 items passed (the tool: row top_layer)
     PASS  power        5 of 5 items passed
+    PASS  lvs          24 of 24 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  rtl          7 of 7 items passed
+    PASS  mutants      2 of 2 items passed
 
 8bd3251 removed the three rows, and ``signoff run --only slack,clocks``
 at that commit on the same final database (its own ``--out``) read::

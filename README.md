@@ -34,8 +34,8 @@ extraction reads +0.131 ns of setup in func and bist and +0.064 ns of hold
 worst (shift), and in shift the latest register is 0.56 ns after the mean
 at the slow corner (1.50 ns in run `clean-14`). Its `signoff run` passed
 design, structure, antenna, placement, equiv, grid, bench, crossings,
-parasitics, electrical, corners, macros, exceptions, constrained, sdc and
-coverage; `slack` and `clocks` failed only on the pending rows of the
+parasitics, electrical, corners, macros, exceptions, constrained, sdc,
+coverage, power, lvs, ir, gatesim (24 of 24), rtl and mutants; `slack` and `clocks` failed only on the pending rows of the
 setup and port-skew misses of run `clean-14`, under which nothing failed
 any more. Those rows are now removed (8bd3251), and at that commit
 `signoff run --only slack,clocks` of the same final database passed both
