@@ -127,7 +127,13 @@ the landing::
     PASS  ir           2 of 2 items passed
     PASS  gatesim      24 of 24 items passed
     PASS  rtl          7 of 7 items passed
-    PASS  mutants      2 of 2 items passed
+    PASS  mutants      2 of 2 items passed (survivors 7 and 19, as listed in
+                       Caracara-CSR verification)
+
+The run was stopped at the landing with ``drc`` still running; ``drc``,
+``levels``, ``goals``, ``faults`` and ``record`` have no result, the own
+checks (``make checks``) did not run, and runs/signoff.csv was not
+rewritten.
 
 8bd3251 removed the three rows, and ``signoff run --only slack,clocks``
 at that commit on the same final database (its own ``--out``) read::

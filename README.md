@@ -40,15 +40,16 @@ setup and port-skew misses of run `clean-14`, under which nothing failed
 any more. Those rows are now removed (8bd3251), and at that commit
 `signoff run --only slack,clocks` of the same final database passed both
 (setup +0.131 ns, hold +0.064 ns). `size` and `routing`
-stay open on their pending rows. The figures of the checks still running at
-the landing are in runs/clean-16.rst. `clean-16` took run `clean-15`'s
+stay open on their pending rows. The run was stopped at the landing
+with `drc` still running, so DRC, the lock-level items, the record and the
+own checks have no result on this layout (runs/clean-16.rst). `clean-16` took run `clean-15`'s
 databases up to placement, and two stages were run again after they
 stopped on an estimator error, so it is not one uninterrupted `make
 signoff` from a clean clone; none has been run of 66e9ad4.
 
 | Open item | Figure | Cause | Stands in |
 |---|---|---|---|
-| Whole sign-off of main | `clean-16`: every timing item met, the rest as in runs/clean-16.rst | no uninterrupted `make signoff` of main from a clean clone has been run | none |
+| Whole sign-off of main | `clean-16`: every timing item met; DRC and the own checks not run to the end | no uninterrupted `make signoff` of main from a clean clone has been run | none |
 | `size:cells` | 56,493 logic cells, buffers and ties aside, against 46,500 (1.5 times the planned 31,000) | the four lanes' CIC state and mixers and the FFT's multipliers; synthesis already maps for area. At 56% utilisation the die is 2,640 um square against the planned 2,525 um, 0.59 mm2 (9.3%) more | none (*Caracara-CSR specification*, section Size) |
 | `routing:top_layer` (`tool:` row) | 40 nets above Metal5, each a signal port on its TopMetal2 bond pad | the item counts port pins, and the ports of a pad-ring chip are its bond pads | the own check `top_layer`: 71,480 routed signal nets in `clean-10`, none with a wire or via above Metal5 |
 
