@@ -57,6 +57,17 @@ proc central_load { placed } {
   return $best
 }
 
+# Give the register clock pins whose first clock is the named one
+proc clock_registers { clock } {
+  set pins {}
+  foreach pin [register_clock_sinks] {
+    if { [get_full_name [lindex [get_property $pin clocks] 0]] eq $clock } {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
 # Give the register clock pins below a tree pin or a net, through clock gates
 proc registers_at { iterm } {
   lassign [below $iterm] registers gates

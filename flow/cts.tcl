@@ -308,12 +308,7 @@ estimate_parasitics -placement
 # A leaf buffer whose registers arrive more than 0.2 ns ahead of the mean of
 # all clk registers at the slow corner gets a buffer at its input for each
 # 0.12 ns beyond 0.08 ns.
-set clk_pins {}
-foreach pin [register_clock_sinks] {
-  if { [get_full_name [lindex [get_property $pin clocks] 0]] eq "clk" } {
-    lappend clk_pins $pin
-  }
-}
+set clk_pins [clock_registers clk]
 set clk_mean [mean_arrival $clk_pins]
 set leaves [dict create]
 foreach pin $clk_pins {

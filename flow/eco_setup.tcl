@@ -17,6 +17,8 @@ close $file
 if { ![string is double -strict $wire_scale] || $wire_scale < 1.0 || $wire_scale > 3.0 } {
   error "wire scale '$wire_scale' is not a number from 1 to 3"
 }
+# set_corner_rc gives the clock wires the platform's values again, and
+# set_routing_options puts back those of the clock layers.
 dict set ::corner_wire_scale slow [expr {[dict get $::corner_wire_scale slow] * $wire_scale}]
 set_corner_rc
 set_routing_options

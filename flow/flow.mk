@@ -109,7 +109,8 @@ $(FLOW_BUILD)/6_3_shift.odb: $(FLOW_BUILD)/6_2_cts.odb $(CARACARA_ROOT)/flow/shi
 	@echo Running 6_shift
 	@$(OPENROAD) -log $(FLOW_BUILD)/6_3_shift.log $(CARACARA_ROOT)/flow/shift_hold.tcl
 
-$(FLOW_BUILD)/6_4_grt.odb: $(FLOW_BUILD)/6_3_shift.odb $(CARACARA_ROOT)/flow/route.tcl
+$(FLOW_BUILD)/6_4_grt.odb: $(FLOW_BUILD)/6_3_shift.odb $(CARACARA_ROOT)/flow/route.tcl \
+                           $(CARACARA_ROOT)/flow/clock_balance.tcl
 	@echo Running 6_grt
 	@$(OPENROAD) -log $(FLOW_BUILD)/6_4_grt.log $(CARACARA_ROOT)/flow/route.tcl
 

@@ -50,12 +50,7 @@ source $::env(CARACARA_ROOT)/flow/clock_balance.tcl
 set late_limit 0.5e-9
 set slew_floor 0.25
 set next_size {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
-set clk_pins {}
-foreach pin [register_clock_sinks] {
-  if { [get_full_name [lindex [get_property $pin clocks] 0]] eq "clk" } {
-    lappend clk_pins $pin
-  }
-}
+set clk_pins [clock_registers clk]
 if { [llength $clk_pins] < 1000 } {
   error "only [llength $clk_pins] clk registers found"
 }
@@ -106,7 +101,6 @@ for { set round 0 } { $round < 4 } { incr round } {
   global_route -end_incremental -congestion_report_file $::env(FLOW_BUILD)/6_4_congestion_clock.rpt
   estimate_parasitics -global_routing
 }
-
 
 # Protect gates from antenna charge
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
