@@ -78,10 +78,9 @@ flow's tree stage changes only the layout:
   it that arrives ahead of the mean of the ``clk`` registers by the depth
   of the mux's own branch and 0.15 ns for the mux, so that in ``shift`` its
   registers arrive with the rest.
-* The tree builder's own long-wire repair is not used: it buffered a tree
-  net whose leaves lay on both sides of the east SRAM row from a point north
-  of the row, and a leaf south of the row behind that buffer came 1.50 ns
-  after the mean in ``shift`` (run clean-14).
+* The tree builder's own long-wire repair is not used: it can drive a tree
+  net whose leaves lie on both sides of an SRAM row from a buffer on one
+  side, so that a leaf on the far side of the row arrives late.
 * At global routing, where the tree's wires around the macros are first
   seen, every ``clk`` register more than 0.5 ns after the mean of the
   ``clk`` registers at the slow corner is traced up through its clock

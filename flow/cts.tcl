@@ -173,11 +173,10 @@ set root_nets {}
 foreach pin [list u_pad_clk/p2c {*}[lmap mux $test_muxes { string cat $mux /X }]] {
   lappend root_nets [[[sta::sta_to_db_pin [get_pins $pin]] getNet] getName]
 }
-# The builder's own long-wire repair is left out. In run clean-14 it put a
-# buf_16 north of the east SRAM row on a net whose leaves lay on both sides,
-# and hung a leaf south of the row on it, so that 61 tracker registers came
-# 1.50 ns after the mean in shift, against 1.2 ns. Slow tree nets are
-# split below and strengthened at global routing, where their wires are seen.
+# The builder's own long-wire repair is left out: it can drive a tree net
+# whose leaves lie on both sides of an SRAM row from a buffer on one side,
+# so that a leaf on the far side arrives late. Slow tree nets are split
+# below and strengthened at global routing, where their wires are seen.
 clock_tree_synthesis -clk_nets [join $root_nets] -sink_clustering_enable -sink_clustering_size 8 \
   -sink_clustering_max_diameter 100 -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
   -buf_list {sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8 \
