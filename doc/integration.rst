@@ -53,7 +53,7 @@ Timing at the pins
 
 The pin timing above already allows for the clock trees inside the chip.
 For reference, the mean delay from each clock pin to its registers, by the
-flow's clock report on the final database of run ``clean-10``, in ``func``:
+flow's clock report on the final database of run ``clean-17``, in ``func``:
 
 .. list-table::
    :header-rows: 1
@@ -62,16 +62,16 @@ flow's clock report on the final database of run ``clean-10``, in ``func``:
      - Slow (1.08 V, 125 C)
      - Fast (1.32 V, -40 C)
    * - ``clk``
-     - 2.550 ns
-     - 1.074 ns
+     - 2.602 ns
+     - 1.111 ns
    * - ``adc_clk``
-     - 1.914 ns
-     - 0.748 ns
+     - 2.161 ns
+     - 0.827 ns
    * - ``spi_sck``
-     - 1.518 ns
-     - 0.609 ns
+     - 1.550 ns
+     - 0.621 ns
 
-The ``clk`` registers spread over 1.003 ns at the slow corner and 0.483 ns
+The ``clk`` registers spread over 0.914 ns at the slow corner and 0.483 ns
 at the fast one around that mean.
 
 BIST and scan protocol

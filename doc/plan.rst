@@ -88,9 +88,9 @@ flow's tree stage changes only the layout:
   slower than 0.25 ns takes the next drive strength, up to
   ``sg13g2_buf_16``, for four rounds at most.
 
-Run ``clean-10`` gives, by the flow's clock report on the final database in
-``func`` (the cells from the pad by the own script of run ``clock-04`` on
-release 1.1's tree, which the same stage built):
+Run ``clean-17`` gives, by the flow's clock report on the final database in
+``func`` (the cells from the pad by the own script scripts/clock_paths.tcl
+on the same database and extraction):
 
 .. list-table::
    :header-rows: 1
@@ -103,27 +103,27 @@ release 1.1's tree, which the same stage built):
      - Cells from the pad
    * - ``clk``
      - slow
-     - 7,616
-     - 2.550
-     - 2.177 to 3.181
+     - 7,619
+     - 2.602
+     - 2.254 to 3.167
      - 12 to 16
    * - ``clk``
      - fast
-     - 7,616
-     - 1.074
-     - 0.924 to 1.407
+     - 7,619
+     - 1.111
+     - 0.962 to 1.445
      - 12 to 16
    * - ``adc_clk``
      - slow
      - 141
-     - 1.914
-     - 1.787 to 2.164
-     - 7 to 10
+     - 2.161
+     - 2.008 to 2.409
+     - 6 to 9
    * - ``spi_sck``
      - slow
-     - 93
-     - 1.518
-     - 1.447 to 1.683
+     - 94
+     - 1.550
+     - 1.420 to 1.734
      - 6 to 7
 
 Release 1.0 balanced each gate's registers on their own and lifted the
@@ -789,8 +789,8 @@ functional path into and out of a macro keeps. The macro inputs need up to
 the largest hold consumer. The tree stage hangs each macro's clock pins at
 least 0.45 ns ahead of the nearest register of its wrapper, by its own
 estimate (see Clock tree), which helps both that hold and the read. On the
-final database of run clean-10 each macro's clock pins lead the mean of its
-wrapper registers by 0.40 to 0.75 ns at the slow corner (the flow's clock
+final database of run clean-17 each macro's clock pins lead the mean of its
+wrapper registers by 0.45 to 0.76 ns at the slow corner (the flow's clock
 report). Hold buffers stay under 8% of the cell area.
 
 Every macro timing figure is an estimate from the macros' Liberty views,

@@ -503,3 +503,12 @@ tree, clocks are ideal and parasitics are estimated from placement.
      - 0
      - 0 router violations; see clean-16.rst
      - 1.125
+   * - ``clean-17``
+     - b451d44
+     - one whole ``make signoff`` from a clean clone to the own checks: SIGNOFF OPEN on ``size`` and the ``tool:`` row alone, 26 checks pass, own checks pass; release 1.4
+     - +0.131
+     - 0.000
+     - +0.064 (shift)
+     - 0
+     - 0 (863 rules and density)
+     - 1.125

@@ -4,20 +4,20 @@ caracara,bench_cycles,491281
 caracara,bench_cycles_per_sample,2
 caracara,bench_dropped_samples,0
 caracara,bench_fft_cycles,2360
-caracara,cell_area_um2,1.12617e+06
+caracara,cell_area_um2,1.12497e+06
 caracara,core_area_um2,3.52677e+06
 caracara,die_area_um2,6.9696e+06
-caracara,excepted_endpoints,928
+caracara,excepted_endpoints,924
 caracara,exceptions,20
-caracara,hold_slack_ns,0.032739
+caracara,hold_slack_ns,0.06434
 caracara,max_delays_ns,8.474
 caracara,multicycles,5
 caracara,period_ns,8.474
-caracara,power_mw,39.6369
-caracara,setup_slack_ns,-0.08469
-caracara,synth_cells,115837
-caracara,timed_endpoints,85306
-caracara,wire_length_um,5.1528e+06
+caracara,power_mw,39.8934
+caracara,setup_slack_ns,0.130527
+caracara,synth_cells,117040
+caracara,timed_endpoints,85560
+caracara,wire_length_um,5.09944e+06
 caracara_eco,bench_bist_cycles,10248
 caracara_eco,bench_cycles,491281
 caracara_eco,bench_cycles_per_sample,2
