@@ -270,7 +270,7 @@ data pin, and leaves out the clock latency of both ends.
      - ``scan_in`` is read only while ``scan_en`` is 1, which these modes
        hold at 0.
      - The sign-off equivalence check, which proves the next state of every
-       register (7,848 of 7,848 in run ``clean-10``) equal to the
+       register (7,852 of 7,852 in run ``clean-17``) equal to the
        synthesised netlist's with ``scan_en`` and ``test_mode`` at 0, so
        ``scan_in`` reaches no register
    * - F16
@@ -302,7 +302,7 @@ names them as the ones that it cannot prove itself. The *Output hold check*
 watches ``irq``, ``fe_band`` and ``fe_atten`` at the pads and raises an
 error when any of them holds a value for less than three ``clk`` cycles,
 counting a chip reset as a long hold of the reset value. It runs in every
-bench run. In run ``clean-10`` the bench passed all 12 runs on the RTL and
+bench run. In run ``clean-17`` the bench passed all 12 runs on the RTL and
 the gate-level simulation passed all 12 on each of the synthesised and
 final netlists, from three random starts and from all ones (24 of 24
 items). The specification gives each value at least four cycles

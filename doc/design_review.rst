@@ -128,7 +128,7 @@ the plan against the requirements.
      - The macro inputs need up to 1.05 ns of hold at the slow corner.
      - note
      - The clock tree clocks the macros slightly early.
-     - the hold-buffer check (under 8% of every hold cell, 3.34% in run clean-10)
+     - the hold-buffer check (under 8% of every hold cell, 3.28% in run clean-17)
    * - N3
      - The macro datasheet forbids an access one cycle on each side of a BIST
        enable change.

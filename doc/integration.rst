@@ -125,7 +125,7 @@ Data for 1 is the inverse in each case. A macro with fewer rows (``u_fft0``,
 depth. The test takes 2 x 10 x 512 = 10,240 operations, plus two idle cycles
 after the BIST enable rises, the compare pipeline, an idle cycle on each side
 of the enable's fall and the crossing of the SPI request. In run
-``clean-10`` the gate-level simulation of the final netlist measured
+``clean-17`` the gate-level simulation of the final netlist measured
 10,248 ``clk`` cycles from the end of the start frame to the rise of
 ``bist_done`` (86.8 us at 118 MHz), the same as the RTL and the synthesised
 netlist.
@@ -169,7 +169,7 @@ Scan test
 Four scan chains run from ``scan_in[3:0]`` to ``scan_out[3:0]``, and every
 register of the three clock domains is on one of them. The chains are
 stitched after placement, so their lengths and order belong to one netlist.
-The final netlist of run ``clean-10`` has these chains:
+The final netlist of run ``clean-17`` has these chains:
 
 .. list-table::
    :header-rows: 1
@@ -180,23 +180,23 @@ The final netlist of run ``clean-10`` has these chains:
      - Lockup latches
    * - 0
      - ``scan_in[0]`` to ``scan_out[0]``
-     - 1,962
+     - 1,963
      - 1
    * - 1
      - ``scan_in[1]`` to ``scan_out[1]``
-     - 1,962
+     - 1,963
      - 1
    * - 2
      - ``scan_in[2]`` to ``scan_out[2]``
-     - 1,962
+     - 1,963
      - 0
    * - 3
      - ``scan_in[3]`` to ``scan_out[3]``
-     - 1,962
+     - 1,963
      - 0
 
-The 7,848 flops are every register of that netlist. In run ``clean-10`` the
-scan shift check shifted 2,262 cycles at 25 MHz through the final netlist,
+The 7,852 flops are every register of that netlist. In run ``clean-17`` the
+scan shift check shifted 2,263 cycles at 25 MHz through the final netlist,
 and every bit came out as it was shifted in, after as many cycles as its
 chain has flops. A lockup latch adds no shift cycle.
 
@@ -241,9 +241,9 @@ beside the pad's core pin.
 
 The ``shift`` constraints time the shift and the capture paths together at
 25 MHz with every register on ``clk``, and every pin against the windows
-above. In run ``clean-10`` the worst setup slack in this mode was
-14.432 ns at the slow corner, and hold met at every corner, the worst by
-0.033 ns at the fast corner. The scan shift check tests shifting only,
+above. In run ``clean-17`` the worst setup slack in this mode was
+14.297 ns at the slow corner, and hold met at every corner, the worst by
+0.064 ns at the fast corner. The scan shift check tests shifting only,
 and no capture pattern has been simulated.
 
 A lockup latch (``sg13g2_dllrq_1``, named ``scan_lockup_<chain>_<n>``) is

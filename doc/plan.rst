@@ -126,10 +126,6 @@ on the same database and extraction):
      - 1.420 to 1.734
      - 6 to 7
 
-Release 1.0 balanced each gate's registers on their own and lifted the
-early groups with 419 buffers and delay cells; its ``clk`` arrived at a mean
-of 4.269 ns with a spread of 1.418 ns (run ``clean-06``).
-
 Modes
 -----
 
@@ -747,8 +743,8 @@ estimate and 0.44 pF routed, which sets the latest ``clk`` registers (run
 wider than 5 um that run side by side for over 50 um stay 5 um apart, rings
 included. Supply enters only at the pads. The static drop is at most 3% per
 rail, and DC current density stays within the technology LEF's limits. Run
-clean-10 gives 39.64 mW on the power workload, 13.00 mW of it
-in the clock tree, and a static drop of 0.471% on VDD and 0.319% on VSS at
+clean-17 gives 39.89 mW on the power workload, 13.27 mW of it
+in the clock tree, and a static drop of 0.375% on VDD and 0.308% on VSS at
 that power. Both are estimates, because the power is taken at the typical corner and the
 macros' share of it comes from their typical Liberty view.
 
@@ -797,7 +793,7 @@ Every macro timing figure is an estimate from the macros' Liberty views,
 slow (1.08 V, 125 C) and fast (1.32 V, -55 C). The kit has no fast macro view
 at -40 C, so the flow times the macros with the -55 C view at the fast corner.
 
-.. list-table:: Run clean-10
+.. list-table:: Run clean-17
    :header-rows: 1
 
    * - Figure
@@ -805,7 +801,7 @@ at -40 C, so the flow times the macros with the -55 C view at the fast corner.
      - Result
    * - setup slack into and out of the macros, func, slow corner
      - at least 0.4 ns
-     - 1.187 ns at ``u_tracks`` A_DOUT[0], an estimate from the macros' slow Liberty view
+     - 1.132 ns at ``u_tracks`` A_DOUT[6], an estimate from the macros' slow Liberty view
    * - hold buffers, every cell that a hold repair inserts
      - under 8% of the cell area
-     - 3.34% (about 2.48% in release 1.1 and 4.99% in release 1.0 by the same count)
+     - 3.28%

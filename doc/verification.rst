@@ -243,7 +243,7 @@ run by its own script.
 Results
 -------
 
-.. list-table:: Run clean-10
+.. list-table:: Run clean-17
    :header-rows: 1
 
    * - Check
@@ -257,40 +257,30 @@ Results
        starts and from all ones)
      - every run
    * - line coverage
-     - 99.6% (2,085 of 2,093)
+     - 99.6% (2,102 of 2,110)
      - 90%
    * - branch coverage
-     - 98.4% (1,019 of 1,036)
+     - 98.4% (1,027 of 1,044)
      - 90%
    * - mutants, general draw
-     - 27 of 30 (90%)
+     - 26 of 30 (86.7%)
      - 85%
    * - mutants, control logic
-     - 17 of 20 (85%)
+     - 16 of 20 (80%)
      - 70%
 
-Each new bench check of the four RTL repairs was seen to fail on the RTL
-before its repair and to pass after it: the ``sweeps`` run (384 of 512
-accumulator bins nonzero after a zero-input sweep), the front-end checks of
-the ``fe`` run (34 errors, the resumed frame's samples reaching 8,245
-cycles back before the change), and the ``bist`` run's chip reset in a
-march, datapath reset near its end and unmapped track-window reads (the
-macro check on every wrapper and ``u_tracks``, and 0xBAD0BAD0 from
-0x3040, 0x3041 and 0x307F).
-
-The RTL and bench of commit b20368a, with the three repairs below, have no
-layout yet. On them the sign-off command's bench check passed all 12 runs,
-coverage gave 99.6% of lines and 98.4% of branches, and the mutant check
-caught 26 of 30 (87%) in the general draw and 16 of 20 (80%) in control
-logic, each run alone (``make bench``, ``make coverage``, ``make mutants``).
-Gate-level simulation of these RTL changes has not been run.
-
-The checks of the next three repairs were seen to fail on commit 45163b0
-and to pass after the repair: the ``fe`` run's queued, completed and lost
-frame cases (6 errors, among them ``STRIP_COUNT`` 2 and ``PAUSED_FRAMES`` 0
-for link 1, where 1 and 1 are expected) and the ``bist`` run's one-word
-reads next to the windows (3 errors, ``STATUS`` 0x0A where 0x08 is
-expected).
+Each bench check of the RTL repairs was seen to fail on the RTL before its
+repair and to pass after it: the ``sweeps`` run (384 of 512 accumulator bins
+nonzero after a zero-input sweep), the front-end checks of the ``fe`` run
+(34 errors, the resumed frame's samples reaching 8,245 cycles back before
+the change), and the ``bist`` run's chip reset in a march, datapath reset
+near its end and unmapped track-window reads (the macro check on every
+wrapper and ``u_tracks``, and 0xBAD0BAD0 from 0x3040, 0x3041 and 0x307F).
+The checks of the last three repairs were seen to fail on commit 45163b0:
+the ``fe`` run's queued, completed and lost frame cases (6 errors, among
+them ``STRIP_COUNT`` 2 and ``PAUSED_FRAMES`` 0 for link 1, where 1 and 1
+are expected) and the ``bist`` run's one-word reads next to the windows
+(3 errors, ``STATUS`` 0x0A where 0x08 is expected).
 
 Known weaknesses
 ----------------
@@ -380,8 +370,8 @@ even words of ``u_fft1`` in the solid background, because that macro's fail
 bit then stays low. Every remaining
 survivor changes nothing at the pins, shows only with an input outside the
 specification or a fault that the specified march cannot find, or changes a
-detail that the specification leaves open. The list below is the draw on
-the RTL of commit b20368a.
+detail that the specification leaves open. The list below is the draw of run
+clean-17.
 
 .. list-table::
    :header-rows: 1

@@ -33,19 +33,16 @@ global_route -end_incremental -congestion_report_file $::env(FLOW_BUILD)/6_4_con
 estimate_parasitics -global_routing
 
 # Strengthen the tree buffers ahead of late registers on routed wires
-# The tree is built on placement estimates, which know no macros. In run
-# clean-14 a tree net crossed the east SRAM row, and 61 tracker registers
-# behind it came 1.50 ns after the mean in shift at the slow corner, against
-# 1.2 ns. On the same tree's global routes they read 1.29 ns after the mean
-# of the clk registers in func, where the placement estimate gave their
-# branch about 0.4 ns. Each register later than late_limit after the mean of
-# the clk registers is traced up through its clock gates, and every tree
-# buffer on the way whose net gives a load an edge slower than slew_floor
-# takes the next drive strength. A stronger buffer makes its branch
-# earlier, so only late branches are touched. Each round legalises, routes
-# the changed nets again and estimates them anew. The pass follows the setup
-# repair: a master swapped outside the repair leaves the estimator's state
-# open, and a repair after it stops on EST-0104.
+# The tree is built on placement estimates, which know no macros, so a tree
+# net that crosses an SRAM row can come out far slower routed. Each register
+# later than late_limit after the mean of the clk registers is traced up
+# through its clock gates, and every tree buffer on the way whose net gives
+# a load an edge slower than slew_floor takes the next drive strength. A
+# stronger buffer makes its branch earlier, so only late branches are
+# touched. Each round legalises, routes the changed nets again and estimates
+# them anew. The pass follows the setup repair, because a master swapped
+# outside the repair leaves the estimator's state open, and a repair after
+# it stops on EST-0104.
 source $::env(CARACARA_ROOT)/flow/clock_balance.tcl
 set late_limit 0.5e-9
 set slew_floor 0.25

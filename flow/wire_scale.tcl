@@ -30,14 +30,12 @@ set extracted_caps [slow_wire_caps]
 
 # Scale the slow corner's estimate to this database's routed wires
 # The repair estimates every net whose pins it swaps or resizes from its
-# placement. In run clean-14 it swapped the inputs of a nand2_2, whose input
-# net then read 0.113 pF of wire on the estimate against 0.202 pF extracted,
-# so the path read +0.247 ns, was left as it was and missed by 0.197 ns once
-# routed. Each net of 0.02 pF or more on the estimate is compared here with
-# its extraction, and the slow corner's estimate is scaled by the ratio that
-# nine in ten of those nets stay within, so that a net that the repair
-# touches is taken to be as long as nearly every such net routes. The fast
-# corner keeps its estimate, which is the side that hold must fear.
+# placement, and a routed net can carry nearly twice that wire, so a path
+# that the repair leaves as met can miss once routed. Each net of 0.02 pF or
+# more on the estimate is compared here with its extraction, and the slow
+# corner's estimate is scaled by the ratio that nine in ten of those nets
+# stay within. The fast corner keeps its estimate, which is the side that
+# hold must fear.
 set ratios {}
 dict for {name estimate} $estimated_caps {
   if { $estimate < 0.02e-12 } continue

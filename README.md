@@ -25,7 +25,9 @@ and corner: setup +0.131 ns in func and bist, hold +0.064 ns worst (shift),
 and in shift the latest register arrives 0.56 ns after the mean at the slow
 corner, against 1.2 ns. DRC (863 rules and density) and LVS
 (24 of 24 items) are clean, the project's own checks all pass, and the
-hand-off views were built and read back from its final database.
+hand-off views were built and read back from its final database. Every
+figure below comes from that run. Later commits on main change documents
+and script comments only.
 
 The RTL of release 1.4 is main's RTL of 1e0315b. It mends the three faults
 that release 1.3 (commit 9dbae2d, run `clean-10`) still has: a frame complete
@@ -124,7 +126,7 @@ legalisation (`make chains`, without the placement repair), then
 `signoff run --early` and the floorplan check on that database, each part
 with its own log in build/ci/ and its thread count pinned for a 15-core
 machine. Continuous integration of the last landing before these changes
-passed in 972 s. Mutants is the long part. The placement repair and every
+passed in 999 s. Mutants is the long part. The placement repair and every
 later stage run only in `make signoff`.
 
 `make model` runs the reference model's self-checks and writes the bench
