@@ -167,8 +167,9 @@ Not met or not run
 * ``size`` (56,493 cells against 46,500) and the ``tool:`` row
   ``routing:top_layer`` stay open on their pending rows.
 * The bench runs took 56.6 s together, against the sign-off command's
-  advice of 40 s. They ran beside the rest of the sign-off run and the
-  flow's reports; they were not timed alone.
+  advice of 40 s. A ``signoff run --only bench -j 4`` of their own, after
+  the run, read 60 s, the twelve runs' wall times added (0.1 to 7.8 s
+  each), so the figure is the bench's own and not the load's.
 * The setup round still strings buffer chains (8, 27, 26 and 35 cells),
   which its chain removal takes out again.
 * The bond diagram (``make bond-diagram``) draws 64 wires with 56 over

@@ -70,7 +70,7 @@ from the check named in the last column.
 | Final netlist against the RTL | proved | passes (7 of 7); 7,833 of 7,853 register next states proved, the other 20 compare points rest on 64 random runs of 20,000 cycles with no difference | `rtl` |
 | Clock-domain crossings | every crossing named | 14 of 14 items | `crossings` |
 | Bench on the RTL | passes | 12 of 12 runs | `bench` |
-| Bench runs together on the RTL | under 40 s, the sign-off command's advice | **56.6 s** (`rtl_simulation_s`), with the rest of the sign-off run and the flow's reports running beside it | `bench` |
+| Bench runs together on the RTL | under 40 s, the sign-off command's advice | **56.6 s** (`rtl_simulation_s`) in the whole run; 60 s in a `signoff run --only bench` of its own, the twelve runs' wall times added (0.1 to 7.8 s each) | `bench` |
 | Bench on the synthesized and final netlists | passes | 24 of 24 items (12 bench runs on each netlist, from three random starts and all ones) | `gatesim` |
 | Power on the workload | reported | 39.89 mW (clock 13.27 mW, pads 0.09 mW) | `power` |
 | Static IR drop | at most 3% per rail | 0.375% (VDD), 0.308% (VSS) | `ir` |
