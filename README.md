@@ -139,7 +139,7 @@ hold stage, the setup round, the final stage, seal ring and fill, then the
 whole `signoff run` of `signoff/caracara.toml` with `--record` beside the
 flow's reports and the hand-off views, and last the project's own checks.
 On 14 threads (`NUM_CORES=14 SIGNOFF_JOBS=14`) run `clean-17` took
-2 h 33 min from a clean clone to the sealed and filled GDS, 2 h 11 min for
+2 h 33 min from a clean clone to the sealed and filled GDS, 2 h 3 min for
 the sign-off run with the reports and views beside it (one DRC deck ran
 1 h 39 min on one thread), and 10 min for the own checks.
 
