@@ -176,12 +176,20 @@ Runs
      - R2, R4
    * - ``+test=host``
      - The ``workload`` case with window reads of accumulators, strip history
-       and track entries scheduled into the copy, FFT, detector and tracker
-       passes of every frame, and again between passes. The reads move by part
-       of a slot period from frame to frame, so that the slots meet every step
-       of the passes. The results must equal the model's, reads between passes
-       must agree, and a read during a pass must give the value before or after
-       that pass
+       and track entries during the passes of every frame, and again between
+       passes. The accumulator words are fetched during the FFT pass (only
+       the burst's read-ahead of a word that is never shifted out reaches the
+       detector pass), the history words during the detector pass in most
+       frames, and the track entries after it.
+       The reads move by part of a slot period from frame to frame, so that
+       the slots meet the passes at different steps. The results must equal
+       the model's, reads between passes must agree, and a read during a pass
+       must give the value before or after that pass. Then link 3 runs four
+       frames of its own (two strips of two frames) while the host reads the
+       first 16 accumulator words of lane 2, in the same macro
+       ``u_accum1``, in bursts one after the other until link 3's last pass
+       is over: every word must give the case's value, which shows an access
+       that the detector makes in a host slot
      - R3
    * - ``+test=resets``
      - From a random state (``+seed``), a 200 ns chip reset during traffic and

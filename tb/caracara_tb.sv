@@ -1134,8 +1134,14 @@ module caracara_tb;
                 history_word = busiest_word(HISTORY_BASE + 16'(512 * lane + 128 * (strip % 4)), 128, 2);
 
                 // read during the passes and after them
-                // Shift the reads by part of a slot period from frame to
-                // frame, so that the slots meet every step of the passes.
+                // The accumulator words are fetched during the FFT pass, the
+                // history words during the detector pass in most frames, and
+                // the track entries after it. Of the accumulator burst, only
+                // the read-ahead of a word that is never shifted out reaches
+                // the detector pass, so accumulator reads during that pass
+                // are checked in partner_reads_during_passes. Shift the reads
+                // by part of a slot period from frame to frame, so that the
+                // slots meet the passes at different steps.
                 shift = (37 * (4 * frame + lane)) % 189;
                 add_job(frame_end + 2000 + shift, accum_word, 4);
                 add_job(frame_end + 3150 + shift, history_word, 2);
@@ -1253,6 +1259,90 @@ module caracara_tb;
                  host_log_count, clean, during, verified, unknown);
         expect_true("host: no read met a pass", during > 0);
         expect_true("host: no read during a pass could be checked", verified > 0);
+    endtask
+
+    // ------------------------------------------------------------------
+    // Reads of one link's accumulators during the other link's passes
+
+    // Links 2 and 3 share the macro u_accum1, and in a host slot the detector
+    // issues no access to any macro (Caracara-CSR specification, section Host
+    // accesses). After the case, lane 2 is idle and its accumulator words
+    // hold the case's final sums, while link 3 runs frames of its own: two
+    // strips of two frames, so that its passes both write and add. The host
+    // reads lane 2's first words in bursts, one after the other, until link
+    // 3's last pass is over. A word is fetched in a slot about every 190
+    // cycles, at changing steps of link 3's passes, and each word must give
+    // the case's value.
+    localparam int PARTNER_FRAMES = 4;
+    localparam int PARTNER_WORDS  = 16;
+    localparam int PARTNER_TAIL   = 8000;
+
+    task automatic partner_reads_during_passes();
+        logic [15:0] base;
+        logic [31:0] expected [0:PARTNER_WORDS - 1];
+        bit          known [0:PARTNER_WORDS - 1];
+        logic [31:0] seconds;
+        logic [31:0] strips;
+        int          samples;
+        int          bursts;
+        int          words;
+        int          mismatches;
+        longint      stop_cycle;
+
+        base = ACCUM_BASE + 16'd1024;
+        for (int word = 0; word < PARTNER_WORDS; word++) begin
+            known[word] = 1'b0;
+        end
+        for (int index = 0; index < expect_count; index++) begin
+            if (expect_address[index] >= base && expect_address[index] < base + 16'(PARTNER_WORDS)) begin
+                expected[expect_address[index] - base] = expect_data[index];
+                known[expect_address[index] - base] = 1'b1;
+            end
+        end
+        for (int word = 0; word < PARTNER_WORDS; word++) begin
+            expect_true($sformatf("partner: the case gives no value for 0x%04h", base + 16'(word)), known[word]);
+        end
+
+        for (int lane = 0; lane < 4; lane++) begin
+            reg_write(lane_register(lane, LANE_CONTROL), 32'h0);
+        end
+        read_seconds(seconds);
+        reg_write(REG_DECIM_LOG2, 32'd4);
+        reg_write(REG_FRAMES_PER_STRIP, 32'd2);
+        configure_lane(3, seconds + 1, 0, PARTNER_FRAMES, 32'h0400_0000, 32'h0001_0000);
+        samples = PARTNER_FRAMES * 8192 + 64;
+        extend_watchdog(2.0 * real'(samples) + 2.0 * real'(PARTNER_TAIL) + 1.0e5);
+        $display("[%0.1f ns] partner: link 3 runs %0d frames, the host reads lane 2's words 0x%04h to 0x%04h",
+                 $realtime, PARTNER_FRAMES, base, base + 16'(PARTNER_WORDS - 1));
+        pps_and_samples(RANDOM, samples);
+
+        bursts = 0;
+        words = 0;
+        mismatches = 0;
+        stop_cycle = -1;
+        while (stop_cycle < 0 || cycle() < stop_cycle) begin
+            spi_frame(SPI_READ, base, PARTNER_WORDS);
+            bursts++;
+            for (int word = 0; word < PARTNER_WORDS; word++) begin
+                words++;
+                check_count++;
+                if (spi_words[word] !== expected[word]) begin
+                    mismatches++;
+                    report_error($sformatf("partner: 0x%04h (%s) read 0x%08h while link 3 ran, expected 0x%08h",
+                                           base + 16'(word), window_name(base + 16'(word)), spi_words[word],
+                                           expected[word]));
+                end
+            end
+            if (stop_cycle < 0 && !stimulus_running) begin
+                stop_cycle = cycle() + PARTNER_TAIL;
+            end
+        end
+        $display("[%0.1f ns] partner: %0d bursts, %0d words read, %0d mismatches", $realtime, bursts, words,
+                 mismatches);
+
+        // The passes ran: the sweep's FIRST frame restarts the strip count
+        reg_read(REG_STRIP_COUNT + 16'd3, strips);
+        expect_bits("partner: STRIP_COUNT of link 3 after its frames", strips, 32'(PARTNER_FRAMES / 2), 32'hFFFF);
     endtask
 
     // ------------------------------------------------------------------
@@ -2281,6 +2371,7 @@ module caracara_tb;
         run_case("workload", 1'b1, 1'b0);
         check_window_reads();
         check_case_flags("host", 1'b0);
+        partner_reads_during_passes();
     endtask
 
     // ------------------------------------------------------------------
