@@ -290,11 +290,19 @@ them ``STRIP_COUNT`` 2 and ``PAUSED_FRAMES`` 0 for link 1, where 1 and 1
 are expected) and the ``bist`` run's one-word reads next to the windows
 (3 errors, ``STATUS`` 0x0A where 0x08 is expected).
 
+The ``host`` run's reads of lane 2's accumulators while link 3 runs frames
+(run ``bench-03``) were seen to fail on an RTL whose detector raises its
+accumulator read enable also while a pass is stalled, so that its access
+meets the host slot: 6 mismatches in three of link 3's four passes, among
+them 0x1404 read as 0x000023cf where 0x00000007 is expected. The results
+table above is that of run ``clean-17``, before the check was added; in
+run ``bench-03`` the bench, coverage and mutant figures were the same.
+
 Known weaknesses
 ----------------
 
-These were found by probes outside the bench and are not mended or not
-tested:
+These were found by probes outside the bench, or by reading the bench,
+and are not mended or not tested:
 
 * A tone in the first sweep after a chip reset gave 0x34 in accumulator
   bin 0 of lane 0, where a later sweep with the same tone and the reference
@@ -310,6 +318,12 @@ tested:
   zeros to row 0 once more in the cycle of the clear request at the end of
   the test, two cycles after the BIST enable has fallen. The macro check
   allows it, and the row is cleared again by the pass.
+* Accumulator reads during a detector pass are checked on ``u_accum1``
+  alone (lane 2's words while link 3 runs). No run checks a read of
+  ``u_accum0`` during a pass of link 0 or 1, since the ``host`` run's
+  scheduled accumulator words are fetched during the FFT pass. Whether the
+  track reads, scheduled after each detector pass, meet the tracker's
+  passes was not measured.
 
 Coverage
 --------

@@ -512,3 +512,12 @@ tree, clocks are ideal and parasitics are estimated from placement.
      - 0
      - 0 (863 rules and density)
      - 1.125
+   * - ``bench-03``
+     - 8c9caf6, RTL and a rebuild of clean-17's layout
+     - host run reads lane 2's accumulators during link 3's passes; .ci/run CI PASS in 1,059 s (bench 12 of 12, coverage and mutants as clean-17), gatesim 24 of 24 on the rebuilt netlists
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

@@ -26,8 +26,18 @@ and in shift the latest register arrives 0.56 ns after the mean at the slow
 corner, against 1.2 ns. DRC (863 rules and density) and LVS
 (24 of 24 items) are clean, the project's own checks all pass, and the
 hand-off views were built and read back from its final database. Every
-figure below comes from that run. Later commits on main change documents
-and script comments only.
+figure below comes from that run. Later commits on main change documents,
+script comments and the bench, not the RTL or the flow.
+
+Commit 8c9caf6 adds a check to the bench's host run: while link 3 runs four
+frames of its own, the host reads lane 2's accumulator words, which share
+the macro `u_accum1`, and each must keep the case's value, so a detector
+access in a host slot shows (*Caracara-CSR verification*, section Runs). Run `bench-03` took `.ci/run` at that commit
+from a clean clone (CI PASS in 1,059 s: bench 12 of 12 runs, coverage and
+mutants with clean-17's figures and survivors) and gatesim on the netlists
+of a rebuild of clean-17's layout (`make gds` of cad5ba2 on 14 threads, with
+clean-17's 519,335 vias after detailed routing and its wire scale of 1.173):
+24 of 24 items pass, the new check in all eight host runs.
 
 The RTL of release 1.4 is main's RTL of 1e0315b. It mends the three faults
 that release 1.3 (commit 9dbae2d, run `clean-10`) still has: a frame complete
@@ -125,8 +135,8 @@ mutants, beside the flow through global placement, scan stitching and
 legalisation (`make chains`, without the placement repair), then
 `signoff run --early` and the floorplan check on that database, each part
 with its own log in build/ci/ and its thread count pinned for a 15-core
-machine. Continuous integration of the last landing before these changes
-passed in 999 s. Mutants is the long part. The placement repair and every
+machine. In run `bench-03` at 8c9caf6 it passed in 1,059 s from a clean
+clone. Mutants is the long part. The placement repair and every
 later stage run only in `make signoff`.
 
 `make model` runs the reference model's self-checks and writes the bench
