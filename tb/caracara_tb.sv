@@ -1282,10 +1282,8 @@ module caracara_tb;
         logic [31:0] expected [0:PARTNER_WORDS - 1];
         bit          known [0:PARTNER_WORDS - 1];
         logic [31:0] seconds;
-        logic [31:0] strips;
         int          samples;
         int          bursts;
-        int          words;
         int          mismatches;
         longint      stop_cycle;
 
@@ -1317,14 +1315,12 @@ module caracara_tb;
         pps_and_samples(RANDOM, samples);
 
         bursts = 0;
-        words = 0;
         mismatches = 0;
         stop_cycle = -1;
         while (stop_cycle < 0 || cycle() < stop_cycle) begin
             spi_frame(SPI_READ, base, PARTNER_WORDS);
             bursts++;
             for (int word = 0; word < PARTNER_WORDS; word++) begin
-                words++;
                 check_count++;
                 if (spi_words[word] !== expected[word]) begin
                     mismatches++;
@@ -1337,12 +1333,12 @@ module caracara_tb;
                 stop_cycle = cycle() + PARTNER_TAIL;
             end
         end
-        $display("[%0.1f ns] partner: %0d bursts, %0d words read, %0d mismatches", $realtime, bursts, words,
-                 mismatches);
+        $display("[%0.1f ns] partner: %0d bursts, %0d words read, %0d mismatches", $realtime, bursts,
+                 bursts * PARTNER_WORDS, mismatches);
 
         // The passes ran: the sweep's FIRST frame restarts the strip count
-        reg_read(REG_STRIP_COUNT + 16'd3, strips);
-        expect_bits("partner: STRIP_COUNT of link 3 after its frames", strips, 32'(PARTNER_FRAMES / 2), 32'hFFFF);
+        check_register(REG_STRIP_COUNT + 16'd3, 32'(PARTNER_FRAMES / 2), 32'hFFFF,
+                       "partner: STRIP_COUNT of link 3 after its frames");
     endtask
 
     // ------------------------------------------------------------------
